@@ -1,0 +1,368 @@
+Concealer plan
+==============
+
+The concealer is the temporal error concealer of a 2160p broadcast decoder.
+For every lost 16x16 block it builds up to eight candidate vectors, scores
+them against the decoded ring around the block, and writes a weighted blend
+of the four cheapest motion-compensated hypotheses from two reference
+pictures. It is one flat block in ASAP7 with 13 SRAM macros, clocked at
+1.188 GHz (841.75 ps), with its register file on a 594 MHz clock from the
+same source. The ports, registers and the arithmetic are specified in the
+interface note (Concealer interface); this note covers the units, the
+schedule, the memories, the floorplan, the clocks, the power grid and the
+test structures, and derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - module
+     - job
+   * - candidate generator
+     - ``cand_gen``
+     - descriptor framing and resynchronization, left-vector reuse,
+       medians, clamping, pruning
+   * - fill unit
+     - ``fill_unit``
+     - fill stream to bank writes, four slots a reference, window state
+   * - bank interface (x2)
+     - ``bank_if``
+     - four window banks, fill/engine/BIST arbitration, address and output
+       registers
+   * - interpolation engine (x2)
+     - ``interp_engine``
+     - read scheduler, alignment mux, horizontal lanes, vertical windows,
+       vertical lanes, output skid buffer
+   * - neighbor ring
+     - ``nbr_ring``
+     - ring stream, two ring buffers, header check
+   * - matcher (x2)
+     - ``matcher``
+     - SAD of one reference's candidates
+   * - selector
+     - ``select_weights``
+     - vector and cost stores, ranking, reciprocals, weights, trailer
+   * - blender
+     - ``blender``
+     - weighted sum of both engines, accumulator read-modify-write
+   * - output stage
+     - ``out_stage``
+     - drain, rounding, clipping, trailer, output skid buffer
+   * - block controller
+     - ``block_ctrl``
+     - block start, blocks in flight, status and counters
+   * - register file
+     - ``axi_regs``
+     - AXI4-Lite slave on ``axi_clk``
+   * - memory BIST
+     - ``mbist``
+     - March C- on all 13 macros, start toggle, refusal
+   * - wrappers
+     - ``sram_bank``, ``sram_acc``, ``sram_vec``, ``clock_gate``,
+       ``reset_sync``
+     - macros with their BIST mux, ICG cell, reset synchronizers
+
+Block schedule
+--------------
+
+A block passes through intake, matching, selection, blending and output.
+Matching and blending share the two engines, one a reference. The output
+of block n drains from one accumulator buffer while block n+1 accumulates
+into the other.
+
+- Intake. ``cand_gen`` turns the descriptor into eight candidate slots.
+  A block within a run waits for the chosen vectors of the block before it,
+  which arrive at the end of that block's selection, long before its
+  blending ends.
+- Matching. Each engine reads, for each of its candidates, the 18 ring rows
+  at the rounded integer vector and sends 18 samples a row to its matcher.
+- Selection. ``select_weights`` ranks the costs of both engines, computes
+  the weights and hands each engine its hypotheses in rank order.
+- Blending. In pass k both engines compute their k-th hypothesis, and the
+  blender adds the two weighted samples of the same position. An engine
+  with no k-th hypothesis sends zero beats with weight 0 and reads nothing.
+- Output. The finished buffer is drained, rounded and clipped, and the
+  trailer follows.
+
+Fill writes take the bank port of one engine for one cycle a window row.
+During the selection gap the engines do not read, so fill writes issued
+then cost nothing.
+
+Cycle budget
+^^^^^^^^^^^^
+
+A luma run is ``LANES + 7`` samples and gives ``LANES`` filtered columns.
+A chroma run is ``LANES + 3`` samples. A 16-column luma row takes
+``ceil(16 / LANES)`` runs and an 8-column chroma row ``ceil(8 / LANES)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - phase
+     - LANES = 8
+     - LANES = 7
+     - basis
+   * - matching, 4 candidates
+     - 144
+     - 144
+     - 18 ring rows, two reads a row
+   * - one hypothesis
+     - 68 to 90
+     - 113 to 135
+     - 23 luma rows x runs, plus 22 chroma rows x runs (one or two reads)
+   * - passes, average
+     - 226
+     - 339
+     - 2.51 passes on the sustained workload
+   * - selection gap
+     - 30
+     - 30
+     - ranking, reciprocals, normalization
+   * - fill writes
+     - 64
+     - 64
+     - one four-bank write a window row of the new slice
+   * - total
+     - 464
+     - 577
+     - against 512 and 585 (4096 / LANES)
+
+The average of 2.51 passes is the expected larger of the two engines'
+hypothesis counts when four hypotheses are split between two references
+at random. A block whose four hypotheses all come from one reference takes
+up to 4 x 90 + 238 = 598 cycles at eight lanes. The sustained average
+absorbs it. Above eight lanes the rate does not improve, because a luma
+row still takes two runs and the 238 cycles of matching, gap and fill do
+not shrink. We therefore hold LANES to 7 or 8, and choose between them by
+the synthesized size (see Size).
+
+Window banks
+------------
+
+Each reference has four ``fakeram_256x64`` banks. The window is 64 rows
+by four slices, and a slice row (16 luma and 8 chroma samples) is four
+words of six samples, one in each bank.
+
+- Address ``row * 4 + slot`` in every bank, 256 words.
+- Word w of physical slot s is in bank ``(w - s) mod 4``.
+- Luma occupies words 1, 2 and 3 (6 + 4 + 6 samples), chroma words 0 and 2
+  (6 + 2 samples).
+
+Consecutive luma words run slot s words 1, 2, 3, then slot s+1 words 1, 2,
+3. Their banks are ``1-s, 2-s, 3-s, -s, 1-s, ...`` mod 4, so any four
+consecutive luma words are in four different banks. The shortest stretch
+of four luma words starts at the last sample of a word, which gives
+1 + 6 + 4 + 6 = 17 samples, so every luma run up to LANES = 10 is one
+read. Chroma words run 0, 2, 0, 2 over consecutive slots with banks
+``-s, 2-s, 3-s, 1-s``, so four consecutive chroma words are also in four
+banks and hold at least 1 + 2 + 6 + 2 = 11 samples, one chroma run at
+eight lanes.
+
+Three slices are active (the block's own and one on each side) while the
+fourth is filled for the next block. The active window is therefore 48
+luma columns, with the block at columns 16 to 31, and 64 rows, with the
+block at rows 24 to 39. The vector range follows from the filter taps
+(3 before and 4 after the integer position):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - component
+     - integer range
+     - quarter-pel range
+   * - horizontal
+     - 16 + ix - 3 >= 0 and 31 + ix + 4 <= 47: -13 to 12
+     - -52 to 51
+   * - vertical
+     - 24 + iy - 3 >= 0 and 39 + iy + 4 <= 63: -21 to 20
+     - -84 to 83
+
+Chroma then needs ``floor(qx / 8)`` from -7 to 6 and ``floor(qy / 8)``
+from -11 to 10 with taps 1 before and 2 after, which stays inside chroma
+columns 0 to 23 and chroma rows 0 to 31. The ring at the rounded vector
+(up to 13 horizontally and 21 vertically) stays inside columns 2 to 45 and
+rows 2 to 61.
+
+A read takes three cycles from the registered bank address to the aligned
+filter window: address register, macro, output register, then the
+alignment mux into the window register. The output register sits at the
+bank pins, and the alignment cycle also carries the 256-bit bus from the
+banks to the lanes, so the banks sit against their engine.
+
+Fill slots
+^^^^^^^^^^
+
+Each reference fills its four physical slots in arrival order. The window
+of a block is three consecutive slots from ``win_base``. A block within a
+run drops the oldest slice of the window; a block that starts a run drops
+the whole window (or nothing after a reset or BIST). A new run primes
+three slices a reference, 768 fill beats. In a lost picture this comes
+once per 240 blocks. Every later block needs one slice a reference, 256
+fill beats in 512 cycles, half the port's rate.
+
+Accumulators
+------------
+
+A block's 384 output samples are 96 words of four 16-bit sums. Word a
+lies in accumulator macro ``a mod 3`` at address ``a / 3 + 32 * buffer``,
+so each ``fakeregfile_64x64`` holds two buffers of 32 words. A beat of
+eight samples is words 2b and 2b+1, which are always in two different
+macros, so one beat a cycle needs one read and one write port a macro.
+The drain needs the same read ports, which is why a pass after the first
+waits until the previous block has drained. With ``out_ready`` high the
+drain takes 49 cycles, well inside the first pass of the next block.
+
+A sum is at most 64 x 1023 = 65,472, because the weights sum to exactly 64
+and every hypothesis is clipped to 0..1023 before the blend.
+
+Vector and cost stores
+^^^^^^^^^^^^^^^^^^^^^^
+
+The two ``fakeram7_64x28`` macros hold, for up to eight blocks in flight,
+the eight candidate vectors (26 bits and a valid bit) and the eight costs
+(16 bits and a valid bit) at address ``{block mod 8, slot}``. The selector
+writes them as they arrive and reads them back for ranking.
+
+Size
+----
+
+The plan estimated 50,000 cells at eight lanes, half of them in the two
+engines. The synthesized counts and the choice of LANES are recorded in
+the run records and in the README.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south-west corner. ``axi_clk`` comes from the same
+source at half the rate, so paths between the two domains are timed as
+ordinary synchronous paths, with no synchronizer. Register values reach
+the core as levels. The BIST start command crosses as a toggle, and the
+core keeps its own copy, loaded from the toggle while either synchronized
+reset is active, so that no reset alone can issue a command.
+
+Each reset pin passes through two flip-flops of its own clock, for
+assertion as well as release, so no asynchronous edge reaches a port or a
+register. The synchronized reset acts synchronously on every other
+register, which keeps them scan-replaceable, and forces every stream ready
+and valid low. In ``capture`` and ``shift``, ``test_mode`` forces the
+synchronized resets inactive and the clock gates open.
+
+Clock tree
+^^^^^^^^^^
+
+The tree must stay within 350 ps of insertion delay and 80 ps of skew at
+the registers, at every corner. An RVT BUFx12 tree would take about
+360 ps of insertion on its own at SS, so flops, clock gates and clock
+buffers are LVT. A buffered trunk on M6 and M7, at double width and
+spacing, runs from the south-west pin to the centre of the register mass,
+and a balanced tree grows from there. Macro clock pins hang on the
+register tree. ``axi_clk`` gets a short tree whose root delay matches the
+mean ``clk`` insertion within 30 ps.
+
+Floorplan
+---------
+
+::
+
+   N  +--------+------------------------------+------------------------------+--------+
+      | fill   | B0 MY | ENG0 core | B1 R0    | B4 MY | ENG1 core | B5 R0    |  ACC0  |
+   W  | desc   | B2 MY | lanes and | B3 R0    | B6 MY |           | B7 R0    |  ACC1  |  E
+      | nbr    |       | V windows |          |       |           |          |  ACC2  |  out
+      | cand   +------------------------------+------------------------------+ blend  |
+      | VEC    |  matcher, selector, bank-to-blender pipeline                | output |
+      | COST   |                                                             |        |
+   S  +--clk---+------- AXI4-Lite pins, axi_regs, mbist, scan ports -------------------+
+
+- The die is a 3:2 rectangle at 54% starting utilization (standard cells
+  and macros over the core). It is set from the scan netlist and locked at
+  RTL freeze.
+- Each engine is a tile of four banks, two stacked on each side of the
+  engine core with their pin edges facing it (west column MY, east column
+  R0).
+- The accumulators are stacked on the east edge, pins facing the blender,
+  next to the output pins.
+- Macros are flush with a core edge or at least 14 um from any edge or
+  macro, so every row keeps its taps, with a 2 um halo and a pin channel
+  with room for five delay cells an input pin.
+- Pins follow the port table: streams west, output east, registers and
+  test ports south, clocks and resets at the south-west corner.
+
+Hold allowance
+^^^^^^^^^^^^^^
+
+The macro Liberty views ask for 50 ps of hold on every input at every
+corner. With the accumulator write mask tied high, 898 macro input pins
+remain (592 on the banks, 234 on the accumulators, 72 on the vector and
+cost stores). At five delay cells a pin we allow about 4,500 cells and
+400 um2 in the area budget.
+
+Power grid
+----------
+
+The package puts alternating VDD and VSS bumps on a 50 um grid at
+``(25 + 50i, 25 + 50j)`` um from the die's lower left, VDD where i + j is
+even. Each VDD bump serves about 5,000 um2.
+
+The limit is 3% of 0.7 V at 1.25 times peak power. Static drop scales with
+current, so we sign off 2.4% (16.8 mV) at the workload's power, with
+2.5 mW added to each bank and 1.0 mW to each other macro as estimates. An
+engine tile draws about 18 mW over 7,300 um2 (2.5 W/mm2), about 18 mA a
+VDD bump. Most of the drop is in thin M9 and in M8, so the budget is split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - budget
+     - structure
+   * - bump to M7
+     - 13 mV
+     - 16 um M9 pad under each bump, M8 straps of about 2 um in VDD/VSS
+       pairs at a close pitch
+   * - M7 to the rails
+     - 3.8 mV
+     - M7 straps sized over the engine tiles, M5 and M6 straps, M1 and M2
+       rails
+   * - total
+     - 16.8 mV
+     - 2.4% of 0.7 V
+
+In the IR run each bump feeds its pad at points spread over the pad. M8
+and M9 carry power only, and signals use M1 to M7. The bank buses run on
+M4 and M6 between the M5 and M7 straps.
+
+Test
+----
+
+- Full scan: 16 chains on ``clk`` and one on ``axi_clk``, stitched by
+  location, with no chain mixing clocks or ending on a synchronizer's
+  first stage. Flops are mapped to DFFHQN and swapped to SDFH after
+  synthesis, so chains invert.
+- Clock gates for datapath registers without reset are ICG cells with SE
+  tied to ``test_mode``. A register with a synchronous reset is never
+  gated that way, because the gate would block the reset edge.
+- The memory BIST runs March C- on all 13 macros in parallel, reports
+  pass and fail a macro, and is shown in the testbench on RTL and on the
+  final netlist, with one run that plants a stuck bit in a macro model.
+
+Timing rules
+------------
+
+- A register stage holds at most one 16-bit carry-propagate add and a 4:1
+  mux, or half of a 10x6 multiply.
+- Every bus between units is registered at its source and at its sink.
+- The macro read path keeps 240 ps for clock-to-output at SS with the 10%
+  derate on typical-only views (218 ps in the Liberty view).
+- The only exceptions are the reset inputs (bounded by ``set_max_delay``)
+  and test-mode case analysis. There is no multicycle path.
+- LVT is the first Vt. RVT and SLVT are used for repair and recovery, and
+  SLVT stays at or below 28% of cells.
+- Placed slack at SS with scan, clock gates, 5% OCV and 25 ps uncertainty
+  must be within 5% of the period (-42 ps) before routing.
