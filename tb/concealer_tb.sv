@@ -1,0 +1,1143 @@
+`timescale 1ns/1ps
+
+module concealer_tb;
+
+  // CASE MEMORY SIZES
+  localparam int DESC_DEPTH = 1024;
+  localparam int RING_DEPTH = 2048;
+  localparam int FILL_DEPTH = 16384;
+  localparam int OUT_DEPTH = 4096;
+  localparam int SEGMENT_LIMIT = 16;
+  localparam int BLOCK_BEATS = 49;
+  localparam int SLICE_BEATS = 128;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CONTROL = 12'h000;
+  localparam logic [11:0] ADDR_BIAS = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_BUSY_CYCLES = 12'h010;
+  localparam logic [11:0] ADDR_LANES = 12'h014;
+
+  // STATUS BITS
+  localparam int BUSY = 0;
+  localparam int BIST_RUNNING = 1;
+  localparam int BIST_DONE = 2;
+  localparam int BIST_REFUSED = 3;
+  localparam int DESC_ERROR = 4;
+  localparam int RING_ERROR = 5;
+  localparam int SYNC_WAIT = 6;
+  localparam logic [31:0] STATUS_DEFINED = 32'h1FFF_007F;
+
+  // OUT_READY PATTERNS
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_QUARTER = 2;
+  localparam int READY_LOW = 3;
+
+  localparam int RESET_CLK_CYCLES = 8;
+  localparam int RESET_AXI_CYCLES = 4;
+  localparam int STALL_LIMIT = 20000;      // clk cycles without an output beat while one is expected
+  localparam int AXI_LIMIT = 200;          // axi_clk cycles for one handshake
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  real period_ns = 0.84175;
+  longint cycle = 0;
+
+  // DUT PORTS
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic desc_last = 1'b0;
+  logic [63:0] desc_data = '0;
+  logic nbr_valid = 1'b0;
+  logic nbr_ready;
+  logic nbr_last = 1'b0;
+  logic [79:0] nbr_data = '0;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic [127:0] fill_data = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic out_last;
+  logic [79:0] out_data;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic [16:0] scan_out;
+
+  concealer dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_last(desc_last),
+    .desc_data(desc_data),
+    .nbr_valid(nbr_valid),
+    .nbr_ready(nbr_ready),
+    .nbr_last(nbr_last),
+    .nbr_data(nbr_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_last(out_last),
+    .out_data(out_data),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(17'b0),
+    .scan_out(scan_out)
+  );
+
+  // Both clocks are set in one process so that their common rising edges fall in the same time step.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // VERDICT
+  int errors = 0;
+  string test_name;
+
+  bit stopped = 1'b0;
+
+  task automatic finish_fail();
+    if (!stopped)
+      $display("BENCH FAIL");
+    stopped = 1'b1;
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR: [%s, cycle %0d] %s", test_name, cycle, message);
+    if (errors >= 10) begin
+      $display("ERROR: stopping after %0d errors", errors);
+      finish_fail();
+    end
+  endtask
+
+  task automatic stop(input string message);
+    errors++;
+    $display("ERROR: [%s, cycle %0d] %s", test_name, cycle, message);
+    finish_fail();
+  endtask
+
+  // CASE DATA
+  logic [67:0] desc_mem [DESC_DEPTH];
+  logic [83:0] ring_mem [RING_DEPTH];
+  logic [127:0] fill_mem [FILL_DEPTH];
+  logic [83:0] out_mem [OUT_DEPTH];
+  logic [31:0] segment_table [1 + 5 * SEGMENT_LIMIT];
+  int segments = 0;
+  int seg_desc_start [SEGMENT_LIMIT];
+  int seg_desc_end [SEGMENT_LIMIT];
+  int seg_ring_start [SEGMENT_LIMIT];
+  int seg_ring_end [SEGMENT_LIMIT];
+  int seg_fill_start [SEGMENT_LIMIT];
+  int seg_fill_end [SEGMENT_LIMIT];
+  int seg_out_start [SEGMENT_LIMIT];
+  int seg_out_end [SEGMENT_LIMIT];
+  logic [16:0] seg_bias_write [SEGMENT_LIMIT];
+
+  task automatic load_case(input string name);
+    int desc_total = 0;
+    int ring_total = 0;
+    int fill_total = 0;
+    int out_total = 0;
+    string folder = {"tests/cases/", name, "/"};
+    segment_table[0] = '0;
+    $readmemh({folder, "segments.hex"}, segment_table);
+    $readmemh({folder, "desc.hex"}, desc_mem);
+    $readmemh({folder, "nbr.hex"}, ring_mem);
+    $readmemh({folder, "fill.hex"}, fill_mem);
+    $readmemh({folder, "out.hex"}, out_mem);
+    segments = int'(segment_table[0]);
+    if (segments < 1 || segments >= SEGMENT_LIMIT)
+      stop($sformatf("case %s: %0d segments in %ssegments.hex", name, segments, folder));
+    for (int k = 0; k < segments; k++) begin
+      seg_desc_start[k] = desc_total;
+      seg_ring_start[k] = ring_total;
+      seg_fill_start[k] = fill_total;
+      seg_out_start[k] = out_total;
+      desc_total += int'(segment_table[1 + 5 * k]);
+      ring_total += int'(segment_table[2 + 5 * k]);
+      fill_total += int'(segment_table[3 + 5 * k]);
+      out_total += BLOCK_BEATS * int'(segment_table[4 + 5 * k]);
+      seg_bias_write[k] = segment_table[5 + 5 * k][16:0];
+      seg_desc_end[k] = desc_total;
+      seg_ring_end[k] = ring_total;
+      seg_fill_end[k] = fill_total;
+      seg_out_end[k] = out_total;
+    end
+    if (desc_total > DESC_DEPTH || ring_total > RING_DEPTH || fill_total > FILL_DEPTH || out_total > OUT_DEPTH)
+      stop($sformatf("case %s does not fit the bench memories", name));
+    $display("case %s: %0d segments, %0d descriptor, %0d ring, %0d fill beats, %0d blocks", name, segments,
+             desc_total, ring_total, fill_total, out_total / BLOCK_BEATS);
+  endtask
+
+  // STREAM SOURCES
+  int desc_pos = 0;
+  int desc_end = 0;
+  int ring_pos = 0;
+  int ring_end = 0;
+  int fill_pos = 0;
+  int fill_end = 0;
+  int desc_gap = 0;                        // percent of free cycles without a new beat
+  int ring_gap = 0;
+  int fill_gap = 0;
+  bit sources_held = 1'b0;                 // positions are being moved during a reset
+
+  always @(posedge clk) begin
+    if (sources_held) begin
+      desc_valid <= 1'b0;
+    end else begin
+      if (desc_valid && desc_ready)
+        desc_pos = desc_pos + 1;
+      if (!desc_valid || desc_ready) begin
+        if (desc_pos < desc_end && $urandom_range(99) >= desc_gap) begin
+          desc_valid <= 1'b1;
+          desc_last <= desc_mem[desc_pos][64];
+          desc_data <= desc_mem[desc_pos][63:0];
+        end else begin
+          desc_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sources_held) begin
+      nbr_valid <= 1'b0;
+    end else begin
+      if (nbr_valid && nbr_ready)
+        ring_pos = ring_pos + 1;
+      if (!nbr_valid || nbr_ready) begin
+        if (ring_pos < ring_end && $urandom_range(99) >= ring_gap) begin
+          nbr_valid <= 1'b1;
+          nbr_last <= ring_mem[ring_pos][80];
+          nbr_data <= ring_mem[ring_pos][79:0];
+        end else begin
+          nbr_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sources_held) begin
+      fill_valid <= 1'b0;
+    end else begin
+      if (fill_valid && fill_ready)
+        fill_pos = fill_pos + 1;
+      if (!fill_valid || fill_ready) begin
+        if (fill_pos < fill_end && $urandom_range(99) >= fill_gap) begin
+          fill_valid <= 1'b1;
+          fill_data <= fill_mem[fill_pos];
+        end else begin
+          fill_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // OUTPUT CHECK
+  int out_pos = 0;
+  int out_end = 0;
+  int ready_mode = READY_LOW;              // nothing is taken before the first reset has acted
+  int ready_percent = 50;
+  bit sink_held = 1'b0;
+  longint last_beat_cycle = 0;
+  longint trailer_cycle [OUT_DEPTH / BLOCK_BEATS];
+
+  function automatic string beat_name(input int position);
+    int beat = position % BLOCK_BEATS;
+    logic [83:0] trailer = out_mem[position - beat + BLOCK_BEATS - 1];
+    string where = $sformatf("block %0d (bx %0d, by %0d) beat %0d", position / BLOCK_BEATS,
+                             trailer[7:0], trailer[15:8], beat);
+    if (beat < 32)
+      return $sformatf("%s, luma row %0d columns %0d to %0d", where, beat / 2, 8 * (beat % 2), 8 * (beat % 2) + 7);
+    if (beat < 40)
+      return $sformatf("%s, Cb row %0d", where, beat - 32);
+    if (beat < 48)
+      return $sformatf("%s, Cr row %0d", where, beat - 40);
+    return $sformatf("%s, trailer", where);
+  endfunction
+
+  task automatic check_beat();
+    logic [80:0] expected;
+    logic [80:0] mask = '1;
+    logic [80:0] got = {out_last, out_data};
+    if (out_pos >= out_end) begin
+      fail($sformatf("output beat %h when none is expected (%0d beats checked)", got, out_pos));
+      return;
+    end
+    expected = out_mem[out_pos][80:0];
+    // A chosen vector that is not valid has no defined value.
+    if (expected[80] && !expected[16])
+      mask[38:17] = '0;
+    if (expected[80] && !expected[39])
+      mask[61:40] = '0;
+    if ((got & mask) !== (expected & mask))
+      fail($sformatf("output mismatch at %s: got %h, expected %h", beat_name(out_pos), got & mask, expected & mask));
+    if (expected[80])
+      trailer_cycle[out_pos / BLOCK_BEATS] = cycle;
+    out_pos = out_pos + 1;
+    last_beat_cycle = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    if (out_valid && out_ready && !sink_held)
+      check_beat();
+    case (ready_mode)
+      READY_ALWAYS: out_ready <= 1'b1;
+      READY_RANDOM: out_ready <= $urandom_range(99) < ready_percent;
+      READY_QUARTER: out_ready <= (cycle % 4) == 3;
+      default: out_ready <= 1'b0;
+    endcase
+  end
+
+  // The output must hold its beat until it is taken, except when a core reset drops it.
+  bit out_waiting = 1'b0;
+  logic [80:0] out_waiting_beat;
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+
+  always @(posedge clk) begin
+    if (out_waiting && rst_n && rst_high_edges > 2 && (!out_valid || {out_last, out_data} !== out_waiting_beat))
+      fail($sformatf("out_valid or out_data changed before the transfer (held %h)", out_waiting_beat));
+    out_waiting <= out_valid && !out_ready;
+    out_waiting_beat <= {out_last, out_data};
+  end
+
+  // RESET WINDOWS
+  // Ports must be quiet from the second edge that samples a reset low until the second that samples it high.
+  bit core_quiet = 1'b0;
+  bit axi_quiet = 1'b0;
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+
+  always @(posedge clk) begin
+    if (core_quiet && (desc_ready || nbr_ready || fill_ready || out_valid))
+      fail($sformatf("core reset: desc_ready %b nbr_ready %b fill_ready %b out_valid %b", desc_ready, nbr_ready,
+                     fill_ready, out_valid));
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end else begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end
+    if (rst_low_edges >= 2)
+      core_quiet = 1'b1;
+    else if (rst_high_edges >= 2)
+      core_quiet = 1'b0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (axi_quiet && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
+      fail($sformatf("register reset: awready %b wready %b bvalid %b arready %b rvalid %b", s_axi_awready,
+                     s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+    end else begin
+      axi_high_edges++;
+      axi_low_edges = 0;
+    end
+    if (axi_low_edges >= 2)
+      axi_quiet = 1'b1;
+    else if (axi_high_edges >= 2)
+      axi_quiet = 1'b0;
+  end
+
+  // Any stream ready seen since the flag was last cleared, for the BIST checks.
+  bit ready_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (desc_ready || nbr_ready || fill_ready)
+      ready_seen = 1'b1;
+  end
+
+  // WATCHDOG
+  longint watchdog_limit = 200000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit)
+      stop($sformatf("watchdog: the run did not end within %0d cycles", watchdog_limit));
+  end
+
+  // AXI MASTER
+  // Tests sample at the rising edge and drive on the falling edge of clk. Verilator applies a task's
+  // non-blocking writes before the design's clocked logic of the same edge, so drives at the edge would race.
+  bit axi_abort = 1'b0;                    // a register reset ends the access in progress
+  bit write_taken = 1'b0;                  // address and data of the current write accepted
+  bit read_taken = 1'b0;
+  int response_delay = 0;                  // axi_clk cycles before bready or rready rises
+
+  task automatic response_wait(output bit aborted);
+    aborted = 1'b0;
+    repeat (response_delay) begin
+      @(posedge axi_clk);
+      if (axi_abort) begin
+        aborted = 1'b1;
+        return;
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output bit done,
+                           input logic [3:0] strobe = 4'hF);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit address_now;
+    bit data_now;
+    bit response;
+    logic [1:0] code;
+    int waited = 0;
+    done = 1'b0;
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      address_now = s_axi_awvalid && s_axi_awready;
+      data_now = s_axi_wvalid && s_axi_wready;
+      address_done |= address_now;
+      data_done |= data_now;
+      waited++;
+      if (axi_abort || waited > AXI_LIMIT) begin
+        if (!axi_abort) begin
+          fail($sformatf("AXI write to 0x%03h not accepted in %0d axi_clk cycles", address, AXI_LIMIT));
+          @(negedge clk);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        return;
+      end
+      if (address_done && data_done)
+        write_taken = 1'b1;
+      @(negedge clk);
+      if (address_now)
+        s_axi_awvalid = 1'b0;
+      if (data_now)
+        s_axi_wvalid = 1'b0;
+    end
+    if (response_delay > 0) begin
+      bit aborted;
+      response_wait(aborted);
+      if (aborted)
+        return;
+    end
+    s_axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      response = s_axi_bvalid;
+      code = s_axi_bresp;
+      waited++;
+      if (axi_abort || waited > AXI_LIMIT) begin
+        if (!axi_abort) begin
+          fail($sformatf("AXI write to 0x%03h got no response in %0d axi_clk cycles", address, AXI_LIMIT));
+          @(negedge clk);
+          s_axi_bready = 1'b0;
+        end
+        return;
+      end
+    end while (!response);
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    if (code !== 2'b00)
+      fail($sformatf("AXI write to 0x%03h: bresp %b, expected OKAY", address, code));
+    done = 1'b1;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    bit accepted;
+    bit response;
+    logic [1:0] code;
+    int waited = 0;
+    done = 1'b0;
+    data = 'x;
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    do begin
+      @(posedge axi_clk);
+      accepted = s_axi_arready;
+      waited++;
+      if (axi_abort || waited > AXI_LIMIT) begin
+        if (!axi_abort) begin
+          fail($sformatf("AXI read of 0x%03h not accepted in %0d axi_clk cycles", address, AXI_LIMIT));
+          @(negedge clk);
+          s_axi_arvalid = 1'b0;
+        end
+        return;
+      end
+    end while (!accepted);
+    read_taken = 1'b1;
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    if (response_delay > 0) begin
+      bit aborted;
+      response_wait(aborted);
+      if (aborted)
+        return;
+    end
+    s_axi_rready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      response = s_axi_rvalid;
+      data = s_axi_rdata;
+      code = s_axi_rresp;
+      waited++;
+      if (axi_abort || waited > AXI_LIMIT) begin
+        if (!axi_abort) begin
+          fail($sformatf("AXI read of 0x%03h got no data in %0d axi_clk cycles", address, AXI_LIMIT));
+          @(negedge clk);
+          s_axi_rready = 1'b0;
+        end
+        data = 'x;
+        return;
+      end
+    end while (!response);
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    if (code !== 2'b00)
+      fail($sformatf("AXI read of 0x%03h: rresp %b, expected OKAY", address, code));
+    done = 1'b1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    bit done;
+    axi_write(address, data, done, strobe);
+    if (!done)
+      stop($sformatf("register write to 0x%03h did not complete", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    axi_read(address, data, done);
+    if (!done)
+      stop($sformatf("register read of 0x%03h did not complete", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic status_read(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // SEGMENTS
+  task automatic point_at(input int segment);
+    desc_pos = seg_desc_start[segment];
+    ring_pos = seg_ring_start[segment];
+    fill_pos = seg_fill_start[segment];
+    out_pos = seg_out_start[segment];
+  endtask
+
+  task automatic open_segment(input int segment);
+    if (seg_bias_write[segment][16])
+      reg_write(ADDR_BIAS, {16'h0, seg_bias_write[segment][15:0]});
+    desc_end = seg_desc_end[segment];
+    ring_end = seg_ring_end[segment];
+    fill_end = seg_fill_end[segment];
+    out_end = seg_out_end[segment];
+    last_beat_cycle = cycle;
+  endtask
+
+  task automatic wait_output(input int segment);
+    while (out_pos < seg_out_end[segment]) begin
+      @(posedge clk);
+      if (cycle - last_beat_cycle > STALL_LIMIT)
+        stop($sformatf("no output beat for %0d cycles, waiting for %s (descriptor beat %0d, ring beat %0d, fill beat %0d sent)",
+                       STALL_LIMIT, beat_name(out_pos), desc_pos, ring_pos, fill_pos));
+    end
+  endtask
+
+  task automatic wait_until(input string what, input int limit, ref int value, input int target);
+    longint started = cycle;
+    while (value < target) begin
+      @(posedge clk);
+      if (cycle - started > limit)
+        stop($sformatf("%s: not reached in %0d cycles (%0d of %0d)", what, limit, value, target));
+    end
+  endtask
+
+  task automatic settle();
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic expect_idle(input string what, input int blocks = -1);
+    settle();
+    reg_expect(ADDR_STATUS, 32'h0, $sformatf("%s: STATUS busy, BIST and sync bits", what),
+               (32'h1 << BUSY) | (32'h1 << BIST_RUNNING) | (32'h1 << SYNC_WAIT));
+    if (blocks >= 0)
+      reg_expect(ADDR_BLOCK_COUNT, blocks, $sformatf("%s: BLOCK_COUNT", what));
+  endtask
+
+  // RESETS
+  // Each reset is driven on a falling edge of clk and held for the given number of rising edges of its clock.
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (RESET_CLK_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Hold the sources off once no transfer may happen, move every stream to the segment, then release.
+  // A negative segment leaves the streams where they are, and a closed one is sent later by open_segment.
+  task automatic core_reset(input int segment, input int length, input bit open = 1'b1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    sources_held = 1'b1;
+    sink_held = 1'b1;
+    if (segment >= 0) begin
+      point_at(segment);
+      desc_end = desc_pos;
+      ring_end = ring_pos;
+      fill_end = fill_pos;
+      out_end = out_pos;
+      if (open)
+        open_segment_ends(segment);
+    end
+    ready_mode = READY_ALWAYS;
+    repeat (length - 3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    sources_held = 1'b0;
+    sink_held = 1'b0;
+    last_beat_cycle = cycle;
+  endtask
+
+  task automatic open_segment_ends(input int segment);
+    desc_end = seg_desc_end[segment];
+    ring_end = seg_ring_end[segment];
+    fill_end = seg_fill_end[segment];
+    out_end = seg_out_end[segment];
+  endtask
+
+  task automatic axi_reset(input int length);
+    @(negedge clk);
+    axi_abort = 1'b1;
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (length) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+  endtask
+
+  // BIST
+  // Poll STATUS until BIST_DONE. Stream readies must stay low between two reads that both see BIST_RUNNING.
+  task automatic bist_run(input string what, output logic [31:0] status, output longint cycles,
+                          input int segment = -1);
+    longint started;
+    bit running = 1'b0;
+    bit running_seen = 1'b0;
+    bit ready_before;
+    reg_write(ADDR_CONTROL, 32'h1);
+    started = cycle;
+    forever begin
+      ready_before = ready_seen;
+      status_read(status);
+      if (status[BIST_RUNNING] && running && ready_before)
+        fail($sformatf("%s: a stream ready was high while BIST ran", what));
+      running = status[BIST_RUNNING];
+      if (running) begin
+        ready_seen = 1'b0;
+        if (!running_seen && segment >= 0) begin
+          open_segment(segment);
+        end
+        running_seen = 1'b1;
+      end
+      if (status[BIST_DONE])
+        break;
+      if (cycle - started > 20000)
+        stop($sformatf("%s: BIST_DONE not set within 20000 cycles (STATUS %h)", what, status));
+      repeat (12) @(posedge clk);
+    end
+    cycles = cycle - started;
+    if (!running_seen)
+      fail($sformatf("%s: BIST_RUNNING never read as 1", what));
+    if (status[BIST_RUNNING])
+      fail($sformatf("%s: BIST_RUNNING still set with BIST_DONE (STATUS %h)", what, status));
+    if (status[BIST_REFUSED])
+      fail($sformatf("%s: BIST_REFUSED set (STATUS %h)", what, status));
+  endtask
+
+  // TESTS
+
+  task automatic test_smoke();
+    load_case("smoke");
+    initial_reset();
+    open_segment(0);
+    wait_output(0);
+    expect_idle("smoke", 3);
+    reg_expect(ADDR_STATUS, 32'h0, "smoke: STATUS after the run", STATUS_DEFINED);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] lanes;
+    real block_cycles;
+    longint total = 0;
+    int counted = 0;
+    int blocks;
+    load_case("workload");
+    initial_reset();
+    reg_read(ADDR_LANES, lanes);
+    open_segment(0);
+    wait_output(0);
+    blocks = seg_out_end[0] / BLOCK_BEATS;
+
+    // Steady state: skip the first four blocks and every block that opens a run.
+    for (int block = 4; block < blocks; block++) begin
+      if (desc_mem[4 * block][52] || desc_mem[4 * block][53])
+        continue;
+      total += trailer_cycle[block] - trailer_cycle[block - 1];
+      counted++;
+    end
+    block_cycles = real'(total) / real'(counted);
+    $display("workload: %0d blocks, last trailer at cycle %0d, %0d steady-state intervals", blocks,
+             trailer_cycle[blocks - 1], counted);
+    $display("FIGURE block_cycles %.1f", block_cycles);
+    $display("FIGURE lanes %0d", lanes[4:0]);
+    if (lanes[4:0] < 7 || lanes[4:0] > 12)
+      fail($sformatf("LANES reads %0d, outside 7 to 12", lanes[4:0]));
+    if (block_cycles * real'(lanes[4:0]) > 4096.0)
+      fail($sformatf("block_cycles %.1f at %0d lanes is over 4096 lane-cycles a block", block_cycles, lanes[4:0]));
+    expect_idle("workload", blocks);
+  endtask
+
+  task automatic test_backpressure();
+    load_case("backpressure");
+    initial_reset();
+    desc_gap = 30;
+    ring_gap = 30;
+    fill_gap = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    open_segment(0);
+    wait_until("backpressure: four blocks out", 60000, out_pos, 4 * BLOCK_BEATS);
+    ready_mode = READY_QUARTER;
+    wait_output(0);
+    expect_idle("backpressure", seg_out_end[0] / BLOCK_BEATS);
+  endtask
+
+  task automatic test_edges();
+    load_case("edges");
+    initial_reset();
+    desc_gap = 10;
+    ring_gap = 10;
+    fill_gap = 10;
+    open_segment(0);
+    wait_output(0);
+    expect_idle("edges", seg_out_end[0] / BLOCK_BEATS);
+  endtask
+
+  task automatic test_weights();
+    load_case("weights");
+    initial_reset();
+    for (int segment = 0; segment < segments; segment++) begin
+      open_segment(segment);
+      if (seg_bias_write[segment] == 17'h1_0000)
+        reg_expect(ADDR_BIAS, 32'h1, "weights: BIAS after a write of 0");
+      wait_output(segment);
+      settle();
+    end
+    expect_idle("weights", seg_out_end[segments - 1] / BLOCK_BEATS);
+  endtask
+
+  task automatic test_core_reset();
+    string places [5] = '{"mid-descriptor", "mid-ring", "mid-slice", "mid-output", "output held by out_ready"};
+    int held_cycles;
+    load_case("core_reset");
+    initial_reset();
+    open_segment(0);
+    for (int segment = 0; segment < 5; segment++) begin
+      case (segment)
+        0: wait_until("core_reset: descriptor beat 10", 30000, desc_pos, seg_desc_start[0] + 10);
+        1: wait_until("core_reset: ring beat 13", 30000, ring_pos, seg_ring_start[1] + 13);
+        2: wait_until("core_reset: fill beat 1084", 30000, fill_pos, seg_fill_start[2] + 8 * SLICE_BEATS + 60);
+        3: wait_until("core_reset: output beat 69", 30000, out_pos, seg_out_start[3] + BLOCK_BEATS + 20);
+        default: begin
+          wait_until("core_reset: output beat 59", 30000, out_pos, seg_out_start[4] + BLOCK_BEATS + 10);
+          ready_mode = READY_LOW;
+          held_cycles = 0;
+          while (held_cycles < 64) begin
+            @(posedge clk);
+            held_cycles = out_valid ? held_cycles + 1 : 0;
+          end
+        end
+      endcase
+      $display("core reset %s at cycle %0d: descriptor %0d, ring %0d, fill %0d, output %0d beats into the segment",
+               places[segment], cycle, desc_pos - seg_desc_start[segment], ring_pos - seg_ring_start[segment],
+               fill_pos - seg_fill_start[segment], out_pos - seg_out_start[segment]);
+      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment);
+      reg_expect(ADDR_BIAS, 32'h21, $sformatf("core_reset: BIAS kept through a reset %s", places[segment]));
+    end
+    wait_output(5);
+    expect_idle("core_reset");
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] lanes;
+    bit done;
+    load_case("reg_reset");
+    initial_reset();
+    reg_read(ADDR_LANES, lanes);
+    open_segment(0);
+    wait_until("reg_reset: first output beat", 30000, out_pos, 1);
+
+    // Reset in the write response phase, then a read in the first cycle after it
+    write_taken = 1'b0;
+    response_delay = 10;
+    fork
+      axi_write(ADDR_BIAS, 32'h0777, done);
+      begin
+        wait (write_taken);
+        axi_reset(RESET_AXI_CYCLES);
+      end
+    join
+    response_delay = 0;
+    @(posedge axi_clk);
+    reg_expect(ADDR_BIAS, 32'h10, "reg_reset: BIAS after a reset in mid write");
+    reg_expect(ADDR_CONTROL, 32'h0, "reg_reset: CONTROL after reset");
+    reg_expect(ADDR_LANES, lanes, "reg_reset: LANES after reset");
+    wait_output(0);
+
+    // Reset in the read data phase, then a write in the first cycle after it
+    open_segment(1);
+    wait_until("reg_reset: output of the second part", 30000, out_pos, seg_out_start[1] + 30);
+    read_taken = 1'b0;
+    response_delay = 10;
+    fork
+      axi_read(ADDR_STATUS, data, done);
+      begin
+        wait (read_taken);
+        axi_reset(RESET_AXI_CYCLES + 2);
+      end
+    join
+    response_delay = 0;
+    @(posedge axi_clk);
+    reg_write(ADDR_BIAS, 32'h10);
+    reg_expect(ADDR_BIAS, 32'h10, "reg_reset: BIAS written after a reset in mid read");
+    wait_output(1);
+    expect_idle("reg_reset");
+  endtask
+
+  task automatic test_both_resets();
+    int wait_cycles = $urandom_range(3000, 400);
+    load_case("both_resets");
+    initial_reset();
+    desc_gap = 20;
+    ring_gap = 20;
+    fill_gap = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    open_segment(0);
+    repeat (wait_cycles) @(posedge clk);
+    $display("both resets at cycle %0d, %0d output beats checked", cycle, out_pos);
+
+    // Both at their minimum lengths, released on the same edge
+    @(posedge axi_clk);
+    desc_gap = 0;
+    ring_gap = 0;
+    fill_gap = 0;
+    fork
+      core_reset(1, RESET_CLK_CYCLES, 1'b0);
+      axi_reset(RESET_AXI_CYCLES);
+    join
+    @(posedge axi_clk);
+    reg_expect(ADDR_STATUS, 32'h0, "both_resets: STATUS", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
+    reg_expect(ADDR_BLOCK_COUNT, 32'h0, "both_resets: BLOCK_COUNT");
+    reg_expect(ADDR_BUSY_CYCLES, 32'h0, "both_resets: BUSY_CYCLES");
+    reg_expect(ADDR_BIAS, 32'h10, "both_resets: BIAS");
+    open_segment(1);
+    wait_output(1);
+    expect_idle("both_resets", seg_out_end[1] / BLOCK_BEATS - seg_out_start[1] / BLOCK_BEATS);
+  endtask
+
+  task automatic test_toggle_resets();
+    logic [31:0] status;
+    longint cycles;
+    bit done;
+    load_case("toggle_resets");
+    initial_reset();
+    bist_run("toggle_resets: first BIST", status, cycles);
+    reg_write(ADDR_STATUS, 32'h1 << BIST_DONE);
+
+    // Each reset alone on either clk edge of the axi_clk cycle that takes a register write
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        write_taken = 1'b0;
+        fork
+          axi_write(ADDR_BIAS, 32'h40 + 2 * kind + phase, done);
+          begin
+            wait (write_taken);
+            repeat (phase) @(posedge clk);
+            if (kind == 0) begin
+              core_reset(-1, RESET_CLK_CYCLES);
+            end else begin
+              axi_reset(RESET_AXI_CYCLES);
+            end
+          end
+        join
+        repeat (64) @(posedge clk);
+        for (int look = 0; look < 3; look++) begin
+          reg_expect(ADDR_STATUS, 32'h0, $sformatf("toggle_resets: %s reset alone at clk phase %0d",
+                     kind == 0 ? "core" : "register", phase), (32'h1 << BIST_RUNNING) | (32'h1 << BIST_DONE) |
+                     (32'h1 << BIST_REFUSED));
+          repeat (100) @(posedge clk);
+        end
+      end
+    end
+    reg_expect(ADDR_BIAS, 32'h10, "toggle_resets: BIAS after the register resets");
+
+    // The streams were never restarted after the core resets, so the case starts with restart.
+    open_segment(0);
+    wait_output(0);
+    expect_idle("toggle_resets");
+    bist_run("toggle_resets: BIST after the resets", status, cycles);
+    if (status[28:16] !== 13'h0)
+      fail($sformatf("toggle_resets: BIST_FAIL %b", status[28:16]));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] lanes;
+    logic [31:0] old_bias;
+    logic [31:0] status;
+    logic [31:0] busy_cycles;
+    logic [11:0] unmapped [5] = '{12'h018, 12'h01C, 12'h100, 12'h800, 12'hFFC};
+    bit write_done;
+    bit read_done;
+    longint traffic_start;
+    load_case("registers");
+    initial_reset();
+
+    // Reset values
+    reg_expect(ADDR_CONTROL, 32'h0, "registers: CONTROL reset value");
+    reg_expect(ADDR_BIAS, 32'h10, "registers: BIAS reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "registers: STATUS reset value", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
+    reg_expect(ADDR_STATUS, 32'h0, "registers: STATUS undefined bits", ~STATUS_DEFINED);
+    reg_expect(ADDR_BLOCK_COUNT, 32'h0, "registers: BLOCK_COUNT reset value");
+    reg_expect(ADDR_BUSY_CYCLES, 32'h0, "registers: BUSY_CYCLES reset value");
+    reg_read(ADDR_LANES, lanes);
+    if (lanes[4:0] < 7 || lanes[4:0] > 12 || lanes[31:5] !== '0)
+      fail($sformatf("registers: LANES reads %h", lanes));
+
+    // BIAS, its minimum and the ignored strobes
+    reg_write(ADDR_BIAS, 32'h1234);
+    reg_expect(ADDR_BIAS, 32'h1234, "registers: BIAS");
+    reg_write(ADDR_BIAS, 32'hFFFF_ABCD);
+    reg_expect(ADDR_BIAS, 32'h0000_ABCD, "registers: BIAS upper bits");
+    reg_write(ADDR_BIAS, 32'h0);
+    reg_expect(ADDR_BIAS, 32'h1, "registers: BIAS after a write of 0");
+    reg_write(ADDR_BIAS, 32'hFFFF);
+    reg_expect(ADDR_BIAS, 32'hFFFF, "registers: BIAS maximum");
+    reg_write(ADDR_BIAS, 32'h2222, 4'b0001);
+    reg_expect(ADDR_BIAS, 32'h2222, "registers: BIAS written with one strobe");
+
+    // Read-only registers and unmapped addresses
+    reg_write(ADDR_BLOCK_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_BUSY_CYCLES, 32'hFFFF_FFFF);
+    reg_write(ADDR_LANES, 32'hFFFF_FFFF);
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BLOCK_COUNT, 32'h0, "registers: BLOCK_COUNT after a write");
+    reg_expect(ADDR_BUSY_CYCLES, 32'h0, "registers: BUSY_CYCLES after a write");
+    reg_expect(ADDR_LANES, lanes, "registers: LANES after a write");
+    reg_expect(ADDR_CONTROL, 32'h0, "registers: CONTROL after a write of 0");
+    reg_expect(ADDR_STATUS, 32'h0, "registers: STATUS after writing ones", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_expect(unmapped[index], 32'h0, "registers: unmapped address");
+    end
+    reg_expect(ADDR_BIAS, 32'h2222, "registers: BIAS after unmapped writes");
+
+    // A write and a read of BIAS in the same cycle
+    fork
+      axi_write(ADDR_BIAS, 32'h0BAD, write_done);
+      axi_read(ADDR_BIAS, old_bias, read_done);
+    join
+    if (!write_done || !read_done)
+      fail("registers: write and read in the same cycle did not both complete");
+    else if (old_bias !== 32'h2222)
+      fail($sformatf("registers: a read in the write's cycle returned %h, expected the old 2222", old_bias));
+    reg_expect(ADDR_BIAS, 32'h0BAD, "registers: BIAS after the same-cycle write");
+    reg_write(ADDR_BIAS, 32'h10);
+
+    // Traffic with a wrong ring header and a malformed descriptor
+    traffic_start = cycle;
+    open_segment(0);
+    wait_until("registers: output of the first block", 30000, out_pos, 10);
+    reg_expect(ADDR_STATUS, 32'h1 << BUSY, "registers: BUSY with a block in flight", 32'h1 << BUSY);
+    wait_output(0);
+    settle();
+    status_read(status);
+    if (status[6:0] !== 7'b011_0000)
+      fail($sformatf("registers: STATUS %h after the traffic, expected DESC_ERROR and RING_ERROR alone", status));
+    reg_expect(ADDR_BLOCK_COUNT, 32'd3, "registers: BLOCK_COUNT");
+    reg_read(ADDR_BUSY_CYCLES, busy_cycles);
+    if (busy_cycles < 300 || longint'(busy_cycles) > cycle - traffic_start)
+      fail($sformatf("registers: BUSY_CYCLES %0d for traffic of %0d cycles", busy_cycles, cycle - traffic_start));
+
+    // Write one to clear
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h30, "registers: STATUS after writing 0", 32'h7F);
+    reg_write(ADDR_STATUS, 32'h1 << RING_ERROR);
+    reg_expect(ADDR_STATUS, 32'h10, "registers: STATUS after clearing RING_ERROR", 32'h7F);
+    reg_write(ADDR_STATUS, 32'h1 << DESC_ERROR);
+    reg_expect(ADDR_STATUS, 32'h0, "registers: STATUS after clearing DESC_ERROR", STATUS_DEFINED);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    longint cycles;
+    load_case("bist");
+    initial_reset();
+
+    // Idle core
+    bist_run("bist: idle core", status, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (status[28:16] !== 13'h0)
+      fail($sformatf("bist: BIST_FAIL %b on fault-free macros", status[28:16]));
+    if (cycles < 2000 || cycles > 3500)
+      fail($sformatf("bist: the run took %0d cycles, expected about 2600", cycles));
+    reg_write(ADDR_STATUS, 32'h1 << BIST_DONE);
+    reg_expect(ADDR_STATUS, 32'h0, "bist: STATUS after clearing BIST_DONE", 32'hE);
+
+    // Refused in mid-traffic, output undisturbed
+    open_segment(0);
+    wait_until("bist: output of the second block", 30000, out_pos, BLOCK_BEATS + 11);
+    reg_write(ADDR_CONTROL, 32'h1);
+    for (int look = 0; look < 4; look++) begin
+      reg_expect(ADDR_STATUS, 32'h1 << BIST_REFUSED, "bist: start in mid-traffic", 32'hE);
+      repeat (50) @(posedge clk);
+    end
+    reg_write(ADDR_STATUS, 32'h1 << BIST_REFUSED);
+    reg_expect(ADDR_STATUS, 32'h0, "bist: STATUS after clearing BIST_REFUSED", 32'hE);
+    wait_output(0);
+    expect_idle("bist: before the second run");
+
+    // The block after a BIST run continues its row but must be taken as a new run
+    bist_run("bist: second run", status, cycles, 1);
+    if (status[28:16] !== 13'h0)
+      fail($sformatf("bist: BIST_FAIL %b in the second run", status[28:16]));
+    wait_output(1);
+    expect_idle("bist");
+  endtask
+
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    longint cycles;
+    int fail_bit = -1;
+    string memory;
+    if (!$value$plusargs("stuck_mem=%s", memory) || !$value$plusargs("fail_bit=%d", fail_bit))
+      stop("bist_fault needs +stuck_mem and +fail_bit");
+    initial_reset();
+    bist_run("bist_fault", status, cycles);
+    $display("bist_fault: stuck bit in '%s', BIST_FAIL %b", memory, status[28:16]);
+    if (status[28:16] !== 13'h1 << fail_bit)
+      fail($sformatf("bist_fault: BIST_FAIL %b, expected bit %0d alone", status[28:16], fail_bit));
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    for (int index = 0; index < OUT_DEPTH / BLOCK_BEATS; index++)
+      trailer_cycle[index] = 0;
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "edges": test_edges();
+      "weights": test_weights();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "both_resets": test_both_resets();
+      "toggle_resets": test_toggle_resets();
+      "registers": test_registers();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      default: stop($sformatf("unknown test '%s'", test_name));
+    endcase
+    repeat (10) @(posedge clk);
+    $display("%s: %0d output beats checked in %0d cycles", test_name, out_pos, cycle);
+    if (errors != 0 || stopped) begin
+      finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
