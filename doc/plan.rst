@@ -233,8 +233,35 @@ Size
 ----
 
 The plan estimated 50,000 cells at eight lanes, half of them in the two
-engines. The synthesized counts and the choice of LANES are recorded in
-the run records and in the README.
+engines. The first synthesis (Yosys through OpenROAD-flow-scripts, ASAP7,
+LVT first, at the slow corner) gave far more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - LANES
+     - cells
+     - area (um2)
+     - run
+   * - 8
+     - 149,307
+     - 26,125
+     - ``make flow-synth LANES=8``, RTL of commit d3c2d23
+   * - 7
+     - 135,071
+     - 24,400
+     - ``make flow-synth LANES=7``, RTL of the same units with the
+       engine's timing edits
+
+Both are far from 50,000. Seven lanes is the nearer one and still meets
+the rate (see the README), so LANES is 7. About 20,300 of the cells are
+flip-flops: the vertical windows, the lane pipelines and the stream and
+ring buffers. The 32 or 28 filter lanes and the alignment muxes are most
+of the logic, because every lane is a full eight-tap filter with its
+coefficient selection. The planned size is corrected to about 135,000
+cells, and no logic is added or removed to reach a figure. The sign-off
+ceiling of 1.5 times 100,000 synthesized cells still holds.
 
 Clocks and resets
 -----------------

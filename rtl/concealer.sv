@@ -1,6 +1,6 @@
 // Temporal error concealer for lost 16x16 blocks of a 2160p picture.
 module concealer #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -1,33 +1,50 @@
 // Shift-and-add term selects for one interpolation filter phase.
-module filter_coefficients (
-  input  logic        chroma,
-  input  logic [2:0]  phase,
-  output logic [83:0] select   // 16 terms of {negate, one-hot shift[3:0]}, then the negate count
+module filter_coefficients #(
+  parameter int XW = 11,     // signed tap sample width of the lane
+  parameter int SW = 18,     // sum width of the lane
+  parameter int ROUND = 2    // rounding constant of the filter pass
+) (
+  input  logic             chroma,
+  input  logic [2:0]       phase,
+  output logic [80+SW-1:0] select   // 16 terms of {negate, one-hot shift[3:0]}, then the sum offset with rounding
 );
 
   // COEFFICIENTS
   function automatic int coefficient(input logic is_chroma, input logic [2:0] frac, input int tap);
-    int luma [4][8];
-    int chroma_taps [8][4];
-    luma = '{'{0, 0, 0, 64, 0, 0, 0, 0},
-             '{-1, 4, -10, 58, 17, -5, 1, 0},
-             '{-1, 4, -11, 40, 40, -11, 4, -1},
-             '{0, 1, -5, 17, 58, -10, 4, -1}};
-    chroma_taps = '{'{0, 64, 0, 0},
-                    '{-2, 58, 10, -2},
-                    '{-4, 54, 16, -2},
-                    '{-6, 46, 28, -4},
-                    '{-4, 36, 36, -4},
-                    '{-4, 28, 46, -6},
-                    '{-2, 16, 54, -4},
-                    '{-2, 10, 58, -2}};
     if (!is_chroma) begin
-      return luma[frac[1:0]][tap];
+      case (frac[1:0])
+        2'd0:    return tap == 3 ? 64 : 0;
+        2'd1:    return tap == 0 ? -1 : tap == 1 ? 4 : tap == 2 ? -10 : tap == 3 ? 58
+                      : tap == 4 ? 17 : tap == 5 ? -5 : tap == 6 ? 1 : 0;
+        2'd2:    return tap == 0 ? -1 : tap == 1 ? 4 : tap == 2 ? -11 : tap == 3 ? 40
+                      : tap == 4 ? 40 : tap == 5 ? -11 : tap == 6 ? 4 : -1;
+        default: return tap == 0 ? 0 : tap == 1 ? 1 : tap == 2 ? -5 : tap == 3 ? 17
+                      : tap == 4 ? 58 : tap == 5 ? -10 : tap == 6 ? 4 : -1;
+      endcase
     end
-    if (tap >= 2 && tap <= 5) begin
-      return chroma_taps[frac][tap - 2];
-    end
-    return 0;
+    case (frac)
+      3'd0:    return tap == 3 ? 64 : 0;
+      3'd1:    return tap == 2 ? -2 : tap == 3 ? 58 : tap == 4 ? 10 : tap == 5 ? -2 : 0;
+      3'd2:    return tap == 2 ? -4 : tap == 3 ? 54 : tap == 4 ? 16 : tap == 5 ? -2 : 0;
+      3'd3:    return tap == 2 ? -6 : tap == 3 ? 46 : tap == 4 ? 28 : tap == 5 ? -4 : 0;
+      3'd4:    return tap == 2 ? -4 : tap == 3 ? 36 : tap == 4 ? 36 : tap == 5 ? -4 : 0;
+      3'd5:    return tap == 2 ? -4 : tap == 3 ? 28 : tap == 4 ? 46 : tap == 5 ? -6 : 0;
+      3'd6:    return tap == 2 ? -2 : tap == 3 ? 16 : tap == 4 ? 54 : tap == 5 ? -4 : 0;
+      default: return tap == 2 ? -2 : tap == 3 ? 10 : tap == 4 ? 58 : tap == 5 ? -2 : 0;
+    endcase
+  endfunction
+
+  // Shift of option o of term slot s, the same list as in filter_lane.
+  function automatic int slot_shift(input int s, input int o);
+    case (s)
+      1, 14:   return o == 0 ? 2 : o == 1 ? 0 : -1;
+      2, 11:   return o < 3 ? 3 - o : -1;
+      3, 12:   return o < 2 ? 1 - o : -1;
+      5, 8:    return 6 - o;
+      6, 9:    return o == 3 ? 0 : 4 - o;
+      7, 10:   return o == 0 ? 1 : -1;
+      default: return o == 0 ? 0 : -1;
+    endcase
   endfunction
 
   // TERM DECOMPOSITION
@@ -36,7 +53,7 @@ module filter_coefficients (
 
   always_comb begin
     int value;
-    int count;
+    logic [SW-1:0] offset;
 
     for (int s = 0; s < 16; s++) begin
       term[s] = 5'b0;
@@ -136,16 +153,25 @@ module filter_coefficients (
       endcase
     end
 
-    // Each subtracted term enters the adder tree inverted, so the tree adds one per term.
-    count = 0;
+    // A lane adds each term as its sample field with the sign bit inverted, which is the term plus
+    // 2**(XW+shift-1). A subtracted term uses the inverted sample, which is the negated term minus
+    // 2**shift. The offset below removes both, so no term needs sign extension.
+    offset = SW'(ROUND);
     for (int s = 0; s < 16; s++) begin
-      count += int'(term[s][4]);
+      for (int o = 0; o < 4; o++) begin
+        if (slot_shift(s, o) >= 0 && term[s][o]) begin
+          offset = offset - (SW'(1) << (XW + slot_shift(s, o) - 1));
+          if (term[s][4]) begin
+            offset = offset + (SW'(1) << slot_shift(s, o));
+          end
+        end
+      end
     end
 
     for (int s = 0; s < 16; s++) begin
       select[5 * s +: 5] = term[s];
     end
-    select[83:80] = 4'(count);
+    select[80 +: SW] = offset;
   end
 
 endmodule

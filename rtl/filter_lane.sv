@@ -1,62 +1,66 @@
 // Eight-tap filter lane built from selected shifts and a carry-save tree.
 module filter_lane #(
   parameter int XW = 11,     // signed tap sample width
-  parameter int SW = 18,     // signed sum width
-  parameter int ROUND = 2
+  parameter int SW = 18      // signed sum width
 ) (
   input  logic            clk,
   input  logic [8*XW-1:0] taps,         // tap t at [XW*t +: XW]
-  input  logic [83:0]     select,       // from filter_coefficients, registered
+  input  logic [80+SW-1:0] select,      // from filter_coefficients, registered
   input  logic            load_terms,
   input  logic            load_sum,
   output logic [SW-1:0]   sum
 );
 
   // TERM SLOTS
-  // Slot order: tap 0, tap 1, taps 2 to 5 with three slots each, tap 6, tap 7.
-  localparam int SLOT_TAP [16] = '{0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 5, 5, 5, 6, 7};
-  localparam int SLOT_SHIFT [16][4] = '{
-    '{0, -1, -1, -1},
-    '{2, 0, -1, -1},
-    '{3, 2, 1, -1},
-    '{1, 0, -1, -1},
-    '{0, -1, -1, -1},
-    '{6, 5, 4, 3},
-    '{4, 3, 2, 0},
-    '{1, -1, -1, -1},
-    '{6, 5, 4, 3},
-    '{4, 3, 2, 0},
-    '{1, -1, -1, -1},
-    '{3, 2, 1, -1},
-    '{1, 0, -1, -1},
-    '{0, -1, -1, -1},
-    '{2, 0, -1, -1},
-    '{0, -1, -1, -1}};
+  // Slot order: tap 0, tap 1, taps 2 to 5 with three slots each, tap 6, tap 7. Option o of a slot
+  // is the tap sample shifted left by slot_shift, -1 for an unused option.
+  function automatic int slot_tap(input int s);
+    case (s)
+      0:       return 0;
+      1:       return 1;
+      14:      return 6;
+      15:      return 7;
+      default: return (s - 2) / 3 + 2;
+    endcase
+  endfunction
+
+  function automatic int slot_shift(input int s, input int o);
+    case (s)
+      1, 14:   return o == 0 ? 2 : o == 1 ? 0 : -1;
+      2, 11:   return o < 3 ? 3 - o : -1;
+      3, 12:   return o < 2 ? 1 - o : -1;
+      5, 8:    return 6 - o;
+      6, 9:    return o == 3 ? 0 : 4 - o;
+      7, 10:   return o == 0 ? 1 : -1;
+      default: return o == 0 ? 0 : -1;
+    endcase
+  endfunction
 
   logic [SW-1:0] operand [17];
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic [SW-1:0] sample;
+      logic [XW-1:0] field;
       logic [SW-1:0] term;
-      sample = SW'($signed(taps[XW * SLOT_TAP[s] +: XW]));
+      field = taps[XW * slot_tap(s) +: XW] ^ {XW{select[5 * s + 4]}};
+      field[XW-1] = !field[XW-1];
       term = '0;
       for (int o = 0; o < 4; o++) begin
-        if (SLOT_SHIFT[s][o] >= 0 && select[5 * s + o]) begin
-          term = term | (sample << SLOT_SHIFT[s][o]);
+        if (slot_shift(s, o) >= 0 && select[5 * s + o]) begin
+          term = term | (SW'(field) << slot_shift(s, o));
         end
       end
-      operand[s] = term ^ {SW{select[5 * s + 4]}};
+      operand[s] = term;
     end
-    operand[16] = SW'(select[83:80]);
+    operand[16] = select[80 +: SW];
   end
 
   // CARRY-SAVE REDUCTION, 17 TO 4
   function automatic logic [2*SW-1:0] compress(input logic [SW-1:0] a, input logic [SW-1:0] b,
                                                input logic [SW-1:0] c);
-    logic [SW-1:0] carry;
-    carry = (a & b) | (a & c) | (b & c);
-    return {carry[SW-2:0], 1'b0, a ^ b ^ c};
+    logic [SW-2:0] carry;
+    carry = (a[SW-2:0] & b[SW-2:0]) | (a[SW-2:0] & c[SW-2:0]) | (b[SW-2:0] & c[SW-2:0]);
+    return {carry, 1'b0, a ^ b ^ c};
   endfunction
 
   logic [SW-1:0] level1 [12];
@@ -91,13 +95,22 @@ module filter_lane #(
 
   always_ff @(posedge clk) begin
     if (load_terms) begin
-      partial <= level4;
+      for (int k = 0; k < 4; k++) begin
+        partial[k] <= level4[k];
+      end
     end
+  end
+
+  logic [SW-1:0] stage_b [4];
+
+  always_comb begin
+    {stage_b[1], stage_b[0]} = compress(partial[0], partial[1], partial[2]);
+    {stage_b[3], stage_b[2]} = compress(stage_b[0], stage_b[1], partial[3]);
   end
 
   always_ff @(posedge clk) begin
     if (load_sum) begin
-      sum <= partial[0] + partial[1] + partial[2] + partial[3] + SW'(ROUND);
+      sum <= stage_b[2] + stage_b[3];
     end
   end
 

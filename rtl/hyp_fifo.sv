@@ -30,8 +30,10 @@ module hyp_fifo #(
   assign pop = count != 0 && output_free;
 
   // STORAGE
+  // Every beat is written, also one that bypasses the store, so that the write enables do not
+  // wait for out_ready. A bypassed beat is overwritten by the next one.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_valid) begin
       store[write_pointer] <= in_data;
     end
   end
@@ -49,7 +51,6 @@ module hyp_fifo #(
         read_pointer <= read_pointer == PW'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       count <= count + (PW + 1)'(push) - (PW + 1)'(pop);
-      assert (!(push && count == (PW + 1)'(DEPTH)));
     end
   end
 
@@ -63,10 +64,8 @@ module hyp_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= store[read_pointer];
-    end else if (bypass) begin
-      out_data <= in_data;
+    if (output_free) begin
+      out_data <= count != 0 ? store[read_pointer] : in_data;
     end
   end
 

@@ -114,56 +114,65 @@ module interp_engine #(
 
   // TOKEN PIPELINE
   // Stage 1 holds the token from the edge that accepts its read, stage 4 is the window register.
-  typedef struct packed {
-    logic       run;
-    logic       zero;
-    logic       beat;
-    logic       half;
-    logic       chroma;
-    logic [1:0] lane_run;
-    logic       parity;
-  } stage_tag_t;
-
-  typedef struct packed {
-    logic       ring;
-    logic       done;
-    logic       row_end;
-    logic [1:0] cand;
-    logic [4:0] index;
-  } ring_tag_t;
-
-  stage_tag_t tag [1:8];
-  ring_tag_t  ring_tag [1:3];
+  // Stage 8 of tag_run only feeds the row buffer, which is empty with eight lanes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:1] tag_run;          // filter run
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:1] tag_zero;         // beat of a pass without hypothesis
+  logic [8:1] tag_beat;         // the run or zero token completes a beat
+  logic [8:1] tag_half;
+  logic [5:1] tag_chroma;
+  logic [8:1] tag_parity;
+  logic [1:0] tag_lane_run [1:8];
+  logic [3:1] ring_valid;
+  logic [3:1] ring_done;
+  logic [3:1] ring_row_end;
+  logic [1:0] ring_cand [1:3];
+  logic [4:0] ring_index [1:3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 1; s <= 8; s++) begin
-        tag[s] <= '0;
-      end
-      for (int s = 1; s <= 3; s++) begin
-        ring_tag[s] <= '0;
-      end
+      tag_run <= '0;
+      tag_zero <= '0;
+      tag_beat <= '0;
+      ring_valid <= '0;
+      ring_done <= '0;
     end else begin
-      tag[1] <= '0;
-      ring_tag[1] <= '0;
-      if (token_fire) begin
-        tag[1] <= '{run: token_run, zero: token_zero, beat: token_beat, half: token_half,
-                    chroma: token_chroma, lane_run: token_lane_run, parity: token_parity};
-        ring_tag[1] <= '{ring: token_ring, done: token_done, row_end: token_row_end,
-                         cand: token_cand, index: token_index};
-      end
-      for (int s = 2; s <= 8; s++) begin
-        tag[s] <= tag[s - 1];
-      end
-      for (int s = 2; s <= 3; s++) begin
-        ring_tag[s] <= ring_tag[s - 1];
-      end
+      tag_run <= {tag_run[7:1], token_fire && token_run};
+      tag_zero <= {tag_zero[7:1], token_fire && token_zero};
+      tag_beat <= {tag_beat[7:1], token_fire && token_beat};
+      ring_valid <= {ring_valid[2:1], token_fire && token_ring};
+      ring_done <= {ring_done[2:1], token_fire && token_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_half <= {tag_half[7:1], token_half};
+    tag_chroma <= {tag_chroma[4:1], token_chroma};
+    tag_parity <= {tag_parity[7:1], token_parity};
+    ring_row_end <= {ring_row_end[2:1], token_row_end};
+    tag_lane_run[1] <= token_lane_run;
+    ring_cand[1] <= token_cand;
+    ring_index[1] <= token_index;
+    for (int s = 2; s <= 8; s++) begin
+      tag_lane_run[s] <= tag_lane_run[s - 1];
+    end
+    for (int s = 2; s <= 3; s++) begin
+      ring_cand[s] <= ring_cand[s - 1];
+      ring_index[s] <= ring_index[s - 1];
     end
   end
 
   // PASS CONTEXT FIELDS
-  function automatic logic [19:0] context_word(input logic [39:0] context_pair, input logic select_parity);
-    return context_pair[20 * select_parity +: 20];
+  // {last, pass[1:0], weight[6:0], chroma y[2:0], chroma x[2:0], luma y[1:0], luma x[1:0]} per parity
+  function automatic logic [2:0] filter_phase(input logic [39:0] context_pair, input logic select_parity,
+                                              input logic is_chroma, input logic vertical);
+    logic [9:0] word;
+    word = context_pair[20 * select_parity +: 10];
+    if (is_chroma) begin
+      return vertical ? word[9:7] : word[6:4];
+    end
+    return vertical ? {1'b0, word[3:2]} : {1'b0, word[1:0]};
   endfunction
 
   // ALIGNMENT
@@ -191,34 +200,41 @@ module interp_engine #(
       ring_row_valid <= 1'b0;
       match_done <= 1'b0;
     end else begin
-      ring_row_valid <= ring_tag[3].ring && ring_tag[3].row_end;
-      match_done <= ring_tag[3].done;
+      ring_row_valid <= ring_valid[3] && ring_row_end[3];
+      match_done <= ring_done[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ring_tag[3].ring) begin
-      ring_row_cand <= ring_tag[3].cand;
-      ring_row_index <= ring_tag[3].index;
+    if (ring_valid[3]) begin
+      ring_row_cand <= ring_cand[3];
+      ring_row_index <= ring_index[3];
     end
   end
 
   // HORIZONTAL SELECTS
-  logic [19:0] horizontal_context;
-  logic [83:0] horizontal_decode;
-  logic [83:0] horizontal_select;
+  // Each pair of lanes gets its own copy of the select register to hold the fanout of every
+  // select bit near 24 loads. The keep attribute stops synthesis from merging the copies.
+  localparam int COPIES = (LANES + 1) / 2;
 
-  assign horizontal_context = context_word(pass_context, tag[3].parity);
+  logic [97:0] horizontal_decode;
+  logic [COPIES-1:0][97:0] horizontal_select;
 
-  filter_coefficients horizontal_coefficients (
-    .chroma(tag[3].chroma),
-    .phase(tag[3].chroma ? horizontal_context[6:4] : {1'b0, horizontal_context[1:0]}),
+  filter_coefficients #(
+    .XW(11),
+    .SW(18),
+    .ROUND(2)
+  ) horizontal_coefficients (
+    .chroma(tag_chroma[3]),
+    .phase(filter_phase(pass_context, tag_parity[3], tag_chroma[3], 1'b0)),
     .select(horizontal_decode)
   );
 
-  always_ff @(posedge clk) begin
-    if (tag[3].run) begin
-      horizontal_select <= horizontal_decode;
+  for (genvar g = 0; g < COPIES; g++) begin : horizontal_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (tag_run[3]) begin
+        horizontal_select[g] <= horizontal_decode;
+      end
     end
   end
 
@@ -234,34 +250,36 @@ module interp_engine #(
 
     filter_lane #(
       .XW(11),
-      .SW(18),
-      .ROUND(2)
+      .SW(18)
     ) lane (
       .clk,
       .taps,
-      .select(horizontal_select),
-      .load_terms(tag[4].run),
-      .load_sum(tag[5].run),
+      .select(horizontal_select[i / 2]),
+      .load_terms(tag_run[4]),
+      .load_sum(tag_run[5]),
       .sum(horizontal_sum[i])
     );
   end
 
   // VERTICAL SELECTS
-  logic [19:0] vertical_context;
-  logic [83:0] vertical_decode;
-  logic [83:0] vertical_select;
+  logic [102:0] vertical_decode;
+  logic [COPIES-1:0][102:0] vertical_select;
 
-  assign vertical_context = context_word(pass_context, tag[5].parity);
-
-  filter_coefficients vertical_coefficients (
-    .chroma(tag[5].chroma),
-    .phase(tag[5].chroma ? vertical_context[9:7] : {1'b0, vertical_context[3:2]}),
+  filter_coefficients #(
+    .XW(16),
+    .SW(23),
+    .ROUND(512)
+  ) vertical_coefficients (
+    .chroma(tag_chroma[5]),
+    .phase(filter_phase(pass_context, tag_parity[5], tag_chroma[5], 1'b1)),
     .select(vertical_decode)
   );
 
-  always_ff @(posedge clk) begin
-    if (tag[5].run) begin
-      vertical_select <= vertical_decode;
+  for (genvar g = 0; g < COPIES; g++) begin : vertical_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (tag_run[5]) begin
+        vertical_select[g] <= vertical_decode;
+      end
     end
   end
 
@@ -275,9 +293,23 @@ module interp_engine #(
     assign newest[i] = horizontal_sum[i][17:2];
   end
 
+  // Column enables and lane column selects are decoded a stage early, since each drives a whole
+  // window column or a lane of tap muxes.
+  logic [15:0] column_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_load <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        column_load[c] <= tag_run[5] && int'(tag_lane_run[5]) == c / LANES && (!tag_chroma[5] || c < 8);
+      end
+    end
+  end
+
   for (genvar c = 0; c < 16; c++) begin : column
     always_ff @(posedge clk) begin
-      if (tag[6].run && int'(tag[6].lane_run) == c / LANES && (!tag[6].chroma || c < 8)) begin
+      if (column_load[c]) begin
         for (int d = 0; d < 7; d++) begin
           column_window[c][d] <= column_window[c][d + 1];
         end
@@ -287,42 +319,73 @@ module interp_engine #(
   end
 
   // VERTICAL LANES
+  localparam int RUNS = (16 + LANES - 1) / LANES;
+
   logic [22:0] vertical_sum [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : vertical
     logic [8*16-1:0] taps;
 
-    always_comb begin
-      taps = '0;
-      for (int r = 0; r * LANES + i < 16; r++) begin
-        if (int'(tag[6].lane_run) == r) begin
-          for (int t = 0; t < 7; t++) begin
-            taps[16 * t +: 16] = column_window[r * LANES + i][t + 1];
-          end
-          if (tag[6].chroma) begin
-            for (int t = 2; t < 5; t++) begin
-              taps[16 * t +: 16] = column_window[r * LANES + i][t + 3];
-            end
-          end
+    // Each tap and run has its own select flop, so one flop drives only the 16 bits of its tap.
+    // The keep attribute stops synthesis from merging the copies.
+    for (genvar t = 0; t < 8; t++) begin : tap
+      logic [16*(RUNS+1)-1:0] merged;
+
+      if (t == 5 || t == 7) begin : newest_tap
+        logic newest_select;
+
+        (* keep *) always_ff @(posedge clk) begin
+          newest_select <= t == 5 ? tag_chroma[5] : !tag_chroma[5];
         end
+
+        assign merged[15:0] = newest_select ? newest[i] : 16'd0;
+      end else begin : window_tap
+        assign merged[15:0] = 16'd0;
       end
-      if (tag[6].chroma) begin
-        taps[16 * 5 +: 16] = newest[i];
-      end else begin
-        taps[16 * 7 +: 16] = newest[i];
+
+      for (genvar r = 0; r < RUNS; r++) begin : run
+        logic [15:0] luma_value;
+        logic [15:0] chroma_value;
+
+        if (r * LANES + i < 16 && t < 7) begin : luma_tap
+          logic luma_select;
+
+          (* keep *) always_ff @(posedge clk) begin
+            luma_select <= !tag_chroma[5] && int'(tag_lane_run[5]) == r;
+          end
+
+          assign luma_value = luma_select ? column_window[r * LANES + i][t + 1] : 16'd0;
+        end else begin : no_luma_tap
+          assign luma_value = 16'd0;
+        end
+
+        if (r * LANES + i < 8 && t >= 2 && t < 5) begin : chroma_tap
+          logic chroma_select;
+
+          (* keep *) always_ff @(posedge clk) begin
+            chroma_select <= tag_chroma[5] && int'(tag_lane_run[5]) == r;
+          end
+
+          assign chroma_value = chroma_select ? column_window[r * LANES + i][t + 3] : 16'd0;
+        end else begin : no_chroma_tap
+          assign chroma_value = 16'd0;
+        end
+
+        assign merged[16 * (r + 1) +: 16] = merged[16 * r +: 16] | luma_value | chroma_value;
       end
+
+      assign taps[16 * t +: 16] = merged[16 * RUNS +: 16];
     end
 
     filter_lane #(
       .XW(16),
-      .SW(23),
-      .ROUND(512)
+      .SW(23)
     ) lane (
       .clk,
       .taps,
-      .select(vertical_select),
-      .load_terms(tag[6].run),
-      .load_sum(tag[7].run),
+      .select(vertical_select[i / 2]),
+      .load_terms(tag_run[6]),
+      .load_sum(tag_run[7]),
       .sum(vertical_sum[i])
     );
   end
@@ -357,7 +420,7 @@ module interp_engine #(
       logic [9:0] sample;
 
       always_ff @(posedge clk) begin
-        if (tag[8].run && int'(tag[8].lane_run) == x / LANES) begin
+        if (tag_run[8] && int'(tag_lane_run[8]) == x / LANES) begin
           sample <= clipped[x % LANES];
         end
       end
@@ -370,7 +433,7 @@ module interp_engine #(
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      beat_sample[q] = tag[8].zero ? 10'd0 : half_sample[tag[8].half][q];
+      beat_sample[q] = tag_zero[8] ? 10'd0 : half_sample[tag_half[8]][q];
     end
   end
 
@@ -378,29 +441,29 @@ module interp_engine #(
   logic        beat_valid;
   logic [95:0] beat_word;
   logic [5:0]  beat_index;
-  logic [19:0] beat_context;
+  logic [9:0]  beat_context;
 
-  assign beat_context = context_word(pass_context, tag[8].parity);
+  assign beat_context = pass_context[20 * tag_parity[8] + 10 +: 10];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       beat_index <= '0;
     end else begin
-      beat_valid <= tag[8].beat;
-      if (tag[8].beat) begin
+      beat_valid <= tag_beat[8];
+      if (tag_beat[8]) begin
         beat_index <= beat_index == 6'd47 ? 6'd0 : beat_index + 6'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag[8].beat) begin
+    if (tag_beat[8]) begin
       // {last, pass, beat, weight, samples}
-      beat_word[95] <= beat_context[19];
-      beat_word[94:93] <= beat_context[18:17];
+      beat_word[95] <= beat_context[9];
+      beat_word[94:93] <= beat_context[8:7];
       beat_word[92:87] <= beat_index;
-      beat_word[86:80] <= beat_context[16:10];
+      beat_word[86:80] <= beat_context[6:0];
       for (int q = 0; q < 8; q++) begin
         beat_word[10 * q +: 10] <= beat_sample[q];
       end

@@ -79,6 +79,7 @@ module read_scheduler #(
   logic [2:0]   passes;
   logic [2:0]   count;
   logic [1:0]   pass;
+  logic [1:0]   next_pass;
   logic         parity;
   logic [5:0]   step;
   logic [1:0]   run;
@@ -116,38 +117,42 @@ module read_scheduler #(
   function automatic logic [31:0] bank_addresses(input logic [5:0] window_row, input logic [5:0] column,
                                                  input logic is_chroma, input logic is_second,
                                                  input logic [1:0] slot0);
-    logic [4:0]  word;
-    logic [4:0]  slice;
+    logic [1:0]  slice0;
+    logic [2:0]  first;        // word of the first sample within its slot, counted in its plane
+    logic        short_read;
+    logic [3:0]  index;
+    logic [1:0]  slice;
     logic [1:0]  in_slot;
     logic [1:0]  slot;
     logic [1:0]  bank;
-    logic        short_read;
     logic [31:0] result;
     result = '0;
     if (!is_chroma) begin
-      word = 5'(3 * column[5:4]) + (column[3:0] < 6 ? 5'd0 : column[3:0] < 10 ? 5'd1 : 5'd2);
+      slice0 = column[5:4];
+      first = column[3:0] < 6 ? 3'd0 : column[3:0] < 10 ? 3'd1 : 3'd2;
     end else begin
-      word = {1'b0, column[5:3], 1'b0} + (column[2:0] >= 6 ? 5'd1 : 5'd0);
+      slice0 = column[4:3];
+      first = column[2:0] >= 6 ? 3'd1 : 3'd0;
     end
-    short_read = is_chroma && word[0];
+    short_read = is_chroma && first[0];
     if (is_second) begin
-      word = word + (short_read ? 5'd3 : 5'd4);
+      first = first + (short_read ? 3'd3 : 3'd4);
       short_read = 1'b0;
     end
     for (int k = 0; k < 4; k++) begin
+      index = 4'(first) + 4'(k);
       if (!is_chroma) begin
-        slice = word / 5'd3;
-        in_slot = 2'(word - 5'd3 * slice + 5'd1);
+        slice = slice0 + 2'(index / 4'd3);
+        in_slot = 2'(index % 4'd3) + 2'd1;
       end else begin
-        slice = word >> 1;
-        in_slot = word[0] ? 2'd2 : 2'd0;
+        slice = slice0 + 2'(index >> 1);
+        in_slot = index[0] ? 2'd2 : 2'd0;
       end
-      slot = 2'(slice) + slot0;
+      slot = slice + slot0;
       bank = in_slot - slot;
       if (!(short_read && k == 3)) begin
         result[8 * bank +: 8] = {window_row, slot};
       end
-      word = word + 5'd1;
     end
     return result;
   endfunction
@@ -213,10 +218,13 @@ module read_scheduler #(
     endcase
   end
 
+  // The sequencer loads a new token whenever the skid register is empty, so rd_ready only steers
+  // the issue and skid registers and never reaches the sequencer state.
   logic load;
+  logic skid_valid;
 
   assign token_fire = issue_valid && (!token_read || rd_ready);
-  assign load = (!issue_valid || token_fire) && next_valid && (!next_beat || credits_used < CW'(CREDITS));
+  assign load = !skid_valid && next_valid && (!next_beat || credits_used < CW'(CREDITS));
 
   // PASS SETUP
   // The next pass is set up in the cycle of the last token of the current one.
@@ -224,7 +232,7 @@ module read_scheduler #(
   logic [25:0] setup_mv;
   logic        setup_real;
 
-  assign setup_pass = state == PASS_START ? 2'd0 : pass + 2'd1;
+  assign setup_pass = next_pass;
   assign setup_mv = hyp_mv[26 * setup_pass +: 26];
   assign setup_real = 3'(setup_pass) < count;
 
@@ -236,10 +244,15 @@ module read_scheduler #(
 
   task automatic start_pass();
     pass <= setup_pass;
+    next_pass <= setup_pass + 2'd1;
     parity <= !parity;
     step <= '0;
     run <= '0;
-    phase <= setup_real ? LUMA : ZERO;
+    if (setup_real) begin
+      phase <= LUMA;
+    end else begin
+      phase <= ZERO;
+    end
     second <= 1'b0;
     luma_start <= 6'((setup_qx >>> 2) + 13'sd13);
     chroma_start <= 6'((setup_qx >>> 3) + 13'sd7);
@@ -340,6 +353,7 @@ module read_scheduler #(
             hyp_weight <= blend_weight;
             passes <= blend_passes;
             count <= blend_count;
+            next_pass <= 2'd0;
           end
         end
 
@@ -408,45 +422,65 @@ module read_scheduler #(
     end
   end
 
-  // ISSUE REGISTER
+  // ISSUE AND SKID REGISTERS
+  localparam int TW = 60;
+
+  logic [TW-1:0] next_token;
+  logic [TW-1:0] skid_token;
+  logic          skid_read;
+  logic          next_is_ring;
+  logic          next_is_chroma;
+
+  assign next_is_ring = state == MATCH;
+  assign next_is_chroma = state == PASS && (phase == CB || phase == CR);
+  assign next_token = {
+    bank_addresses(row, start, next_is_chroma, second, win_base),
+    next_read,
+    next_is_ring,
+    state == MATCH_END,
+    state == PASS && phase != ZERO && !next_first,
+    state == PASS && phase == ZERO,
+    start,
+    next_is_chroma,
+    second,
+    win_base,
+    cand,
+    ring_row,
+    !split || second,
+    run,
+    next_beat,
+    phase == LUMA && run == 2'(SECOND_BEAT_RUN),
+    parity};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
       rd_valid <= 1'b0;
+      skid_valid <= 1'b0;
       credits_used <= '0;
       match_ready <= 1'b0;
     end else begin
-      if (load) begin
-        issue_valid <= 1'b1;
-        rd_valid <= next_read;
-      end else if (token_fire) begin
-        issue_valid <= 1'b0;
-        rd_valid <= 1'b0;
+      if (!issue_valid || token_fire) begin
+        issue_valid <= skid_valid || load;
+        rd_valid <= skid_valid ? skid_read : load && next_read;
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
       end
       credits_used <= credits_used + CW'(load && next_beat) - CW'(beat_taken);
-      match_ready <= state == IDLE && !match_start && !(rd_valid && !rd_ready);
+      match_ready <= state == IDLE && !match_start && !skid_valid && !(rd_valid && !rd_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      rd_addr <= bank_addresses(row, start, state == PASS && phase != LUMA, second, win_base);
-      token_read <= next_read;
-      token_ring <= state == MATCH;
-      token_done <= state == MATCH_END;
-      token_run <= state == PASS && phase != ZERO && !next_first;
-      token_zero <= state == PASS && phase == ZERO;
-      token_start <= start;
-      token_chroma <= state == PASS && (phase == CB || phase == CR);
-      token_second <= second;
-      token_base <= win_base;
-      token_cand <= cand;
-      token_index <= ring_row;
-      token_row_end <= !split || second;
-      token_lane_run <= run;
-      token_beat <= next_beat;
-      token_half <= phase == LUMA && run == 2'(SECOND_BEAT_RUN);
-      token_parity <= parity;
+    if (load && issue_valid && !token_fire) begin
+      skid_token <= next_token;
+      skid_read <= next_read;
+    end
+    if (!issue_valid || token_fire) begin
+      {rd_addr, token_read, token_ring, token_done, token_run, token_zero, token_start, token_chroma,
+       token_second, token_base, token_cand, token_index, token_row_end, token_lane_run, token_beat,
+       token_half, token_parity} <= skid_valid ? skid_token : next_token;
     end
   end
 

@@ -1,0 +1,2 @@
+set concealer_mode capture
+source flow/concealer.sdc

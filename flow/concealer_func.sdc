@@ -1,0 +1,2 @@
+set concealer_mode func
+source flow/concealer.sdc

@@ -1,0 +1,2 @@
+set concealer_mode shift
+source flow/concealer.sdc

@@ -1,0 +1,119 @@
+read_db $::env(FLOW_BUILD)/03_floorplan.odb
+source flow/tcl/libraries.tcl
+source flow/tcl/estimates.tcl
+source flow/tcl/supplies.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen stacks V6 cuts 34 nm apart, and the rules want 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# MACRO GRID
+# The macros' M4 supply pins are joined to the M5 straps that cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# BUMP PADS
+# Bumps stand on a 50 um grid at (25 + 50i, 25 + 50j) from the die's lower
+# left, VDD where i + j is even. Each gets a 16 um M9 pad, joined by V8
+# arrays to the M8 straps of its own net underneath.
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set v8 [$tech findLayer V8]
+set pad_half [expr {round(8.0 * $dbu)}]
+set cut [expr {round(0.04 * $dbu)}]
+set cut_pitch [expr {round(0.114 * $dbu)}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set straps {VDD {} VSS {}}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+                dict lappend straps $name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+
+set pads 0
+for {set i 0} {25 + 50 * $i < [$die xMax] / double($dbu)} {incr i} {
+    for {set j 0} {25 + 50 * $j < [$die yMax] / double($dbu)} {incr j} {
+        set name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+        set net [$block findNet $name]
+        set x [expr {round((25 + 50 * $i) * $dbu)}]
+        set y [expr {round((25 + 50 * $j) * $dbu)}]
+        set x1 [expr {max($x - $pad_half, [$core xMin])}]
+        set y1 [expr {max($y - $pad_half, [$core yMin])}]
+        set x2 [expr {min($x + $pad_half, [$core xMax])}]
+        set y2 [expr {min($y + $pad_half, [$core yMax])}]
+        if {$x2 - $x1 < $pad_half || $y2 - $y1 < $pad_half} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $y2 STRIPE
+        set bterm [odb::dbBTerm_create $net "${name}_bump_${i}_${j}"]
+        $bterm setIoType INOUT
+        $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        foreach strap [dict get $straps $name] {
+            lassign $strap sx1 sy1 sx2 sy2
+            set ox1 [expr {max($x1, $sx1)}]
+            set oy1 [expr {max($y1, $sy1)}]
+            set ox2 [expr {min($x2, $sx2)}]
+            set oy2 [expr {min($y2, $sy2)}]
+            if {$ox2 - $ox1 < $cut_pitch || $oy2 - $oy1 < $cut_pitch} {
+                continue
+            }
+            set columns [expr {($ox2 - $ox1 - $cut) / $cut_pitch + 1}]
+            set rows [expr {($oy2 - $oy1 - $cut) / $cut_pitch + 1}]
+            set params [odb::dbViaParams]
+            $params setBottomLayer $m8
+            $params setCutLayer $v8
+            $params setTopLayer $m9
+            $params setXCutSize $cut
+            $params setYCutSize $cut
+            $params setXCutSpacing [expr {$cut_pitch - $cut}]
+            $params setYCutSpacing [expr {$cut_pitch - $cut}]
+            $params setNumCutCols $columns
+            $params setNumCutRows $rows
+            set via [odb::dbVia_create $block "pad_via_${i}_${j}_${sy1}"]
+            $via setViaParams $params
+            odb::dbSBox_create $swire $via [expr {($ox1 + $ox2) / 2}] [expr {($oy1 + $oy2) / 2}] STRIPE
+        }
+        incr pads
+    }
+}
+puts "grid: $pads bump pads on M9"
+
+# CHECKS
+check_supply_pins
+
+write_db $flow_build/04_grid.odb
