@@ -158,10 +158,13 @@ Consecutive luma words run slot s words 1, 2, 3, then slot s+1 words 1, 2,
 consecutive luma words are in four different banks. The shortest stretch
 of four luma words starts at the last sample of a word, which gives
 1 + 6 + 4 + 6 = 17 samples, so every luma run up to LANES = 10 is one
-read. Chroma words run 0, 2, 0, 2 over consecutive slots with banks
-``-s, 2-s, 3-s, 1-s``, so four consecutive chroma words are also in four
-banks and hold at least 1 + 2 + 6 + 2 = 11 samples, one chroma run at
-eight lanes.
+read. Chroma words run 0, 2, 0, 2 over consecutive slots. Four of them
+starting at a word 0 lie in banks ``-s, 2-s, 3-s, 1-s``, four banks, and
+hold at least 1 + 2 + 6 + 2 = 11 samples, one chroma run at eight lanes.
+Four starting at a word 2 lie in banks ``2-s, 3-s, 1-s, 2-s``, so the
+first and the last share a bank. A chroma run that starts in word 2
+(chroma columns 6 and 7 of a slice) is therefore read in two cycles, which
+the budget's second chroma read covers.
 
 Three slices are active (the block's own and one on each side) while the
 fourth is filled for the next block. The active window is therefore 48
