@@ -25,14 +25,14 @@ figures were made at LANES = 8, before LANES was set to 7.
 |---|---|---|---|---|
 | block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run | met |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | first synthesis, `runs/001` | set |
-| cells | about 50,000 (sign-off ceiling 150,000) | 135,071 at 7 lanes, 149,307 at 8 | `make flow-synth`, `runs/001` | planned size missed, ceiling met |
+| cells | about 50,000 (sign-off ceiling 150,000) | 133,093 at 7 lanes (clean clone of 1304383), 149,307 at 8 | `make flow-synth`, `runs/001` | planned size missed, ceiling met |
 | testbench | twelve runs pass | 12 of 12 pass | `make bench` | met |
 | coverage | 90% lines and branches | passes (3 of 3 items) | `signoff --only mutants,coverage`, RTL of d3c2d23 | met |
 | mutants | 26 of 30, 14 of 20 control | not run: the Yosys-read RTL fails smoke | `make mutants` | open, `tb/pending` |
 | core clock at SS | 841.75 ps, WNS within -42 ps at placement | WNS -63.9 ps, TNS -2,094 ps (func); capture -18.5 ps | `runs/003`, 8 lanes | open |
 | clock insertion / skew | 350 ps / 80 ps | 632 ps mean, 157 ps skew (clk, trial tree) | `runs/005`, 8 lanes | open |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.4% placed | `runs/003` | met |
-| die | 3:2 | 281.93 x 189.54 um at 8 lanes | `runs/001` | recomputed at 7 lanes in CI |
+| die | 3:2 at 54% | 275.18 x 184.68 um at 7 lanes (281.93 x 189.54 at 8) | `make ci` in a clean clone of 1304383; `runs/001` | set, not yet locked |
 | SLVT share | at most 28% of cells | 9.2% placed | `runs/003` | met |
 | routing, DRC, LVS, IR, power, hold at FF | sign-off | not reached | | open |
 
