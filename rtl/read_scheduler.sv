@@ -150,8 +150,14 @@ module read_scheduler #(
       end
       slot = slice + slot0;
       bank = in_slot - slot;
+      // Each byte is written at a constant offset. Yosys writes a variable offset as a part-select
+      // that starts below bit 0, and Verilator reads that from bit 0 in the mutants check.
       if (!(short_read && k == 3)) begin
-        result[8 * bank +: 8] = {window_row, slot};
+        for (int b = 0; b < 4; b++) begin
+          if (bank == 2'(b)) begin
+            result[8 * b +: 8] = {window_row, slot};
+          end
+        end
       end
     end
     return result;
@@ -242,6 +248,18 @@ module read_scheduler #(
   assign setup_qx = setup_mv[12:0];
   assign setup_qy = setup_mv[25:13];
 
+  logic [19:0] context_word;
+
+  // {last, pass, weight, fyc, fxc, fy, fx}
+  assign context_word = {
+    3'(setup_pass) == passes - 3'd1,
+    setup_pass,
+    setup_real ? hyp_weight[7 * setup_pass +: 7] : 7'd0,
+    setup_mv[15:13],
+    setup_mv[2:0],
+    setup_mv[14:13],
+    setup_mv[1:0]};
+
   task automatic start_pass();
     pass <= setup_pass;
     next_pass <= setup_pass + 2'd1;
@@ -259,15 +277,12 @@ module read_scheduler #(
     chroma_top <= 6'(((setup_qy >>> 3) + 13'sd11) <<< 1);
     start <= 6'((setup_qx >>> 2) + 13'sd13);
     row <= 6'((setup_qy >>> 2) + 13'sd21);
-    // {last, pass, weight, fyc, fxc, fy, fx}
-    pass_context[20 * (!parity) +: 20] <= {
-      3'(setup_pass) == passes - 3'd1,
-      setup_pass,
-      setup_real ? hyp_weight[7 * setup_pass +: 7] : 7'd0,
-      setup_mv[15:13],
-      setup_mv[2:0],
-      setup_mv[14:13],
-      setup_mv[1:0]};
+    // Constant halves, as in bank_addresses
+    if (parity) begin
+      pass_context[19:0] <= context_word;
+    end else begin
+      pass_context[39:20] <= context_word;
+    end
   endtask
 
   // SEQUENCER
