@@ -238,12 +238,26 @@ module out_stage (
     end
   end
 
+  // out_last is reset and cleared with out_valid, so that it is never unknown
+  // or high without a beat. out_data carries no reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (advance) begin
+      if (spare_valid) begin
+        out_last <= spare_beat[80];
+      end else begin
+        out_last <= fifo_pop && fifo_entry[fifo_read][80];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (spare_valid) begin
-        {out_last, out_data} <= spare_beat;
+        out_data <= spare_beat[79:0];
       end else begin
-        {out_last, out_data} <= fifo_entry[fifo_read];
+        out_data <= fifo_entry[fifo_read][79:0];
       end
     end
     if (!spare_valid) begin
