@@ -648,7 +648,8 @@ module concealer_tb;
 
   // Hold the sources off once no transfer may happen, move every stream to the segment, then release.
   // A negative segment leaves the streams where they are, and a closed one is sent later by open_segment.
-  task automatic core_reset(input int segment, input int length, input bit open = 1'b1);
+  // With stale set, each stream first sends the last frame of the segment before, which must be discarded.
+  task automatic core_reset(input int segment, input int length, input bit open = 1'b1, input bit stale = 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
@@ -656,6 +657,8 @@ module concealer_tb;
     sink_held = 1'b1;
     if (segment >= 0) begin
       point_at(segment);
+      if (stale)
+        point_at_stale_frames(segment);
       desc_end = desc_pos;
       ring_end = ring_pos;
       fill_end = fill_pos;
@@ -670,6 +673,27 @@ module concealer_tb;
     sources_held = 1'b0;
     sink_held = 1'b0;
     last_beat_cycle = cycle;
+  endtask
+
+  // Step each stream back by one frame: the last descriptor, ring and slice of each reference of the
+  // segment before. None of them may carry restart.
+  task automatic point_at_stale_frames(input int segment);
+    logic [127:0] first_slice;
+    logic [127:0] second_slice;
+    if (segment < 1 || seg_desc_end[segment - 1] - seg_desc_start[segment - 1] < 4
+        || seg_ring_end[segment - 1] - seg_ring_start[segment - 1] < 9
+        || seg_fill_end[segment - 1] - seg_fill_start[segment - 1] < 2 * SLICE_BEATS)
+      stop($sformatf("no whole frames before segment %0d to send as stale frames", segment));
+    desc_pos = seg_desc_start[segment] - 4;
+    ring_pos = seg_ring_start[segment] - 9;
+    fill_pos = seg_fill_start[segment] - 2 * SLICE_BEATS;
+    first_slice = fill_mem[fill_pos];
+    second_slice = fill_mem[fill_pos + SLICE_BEATS];
+    if (desc_mem[desc_pos][63:62] !== 2'd0 || desc_mem[desc_pos][53] !== 1'b0
+        || ring_mem[ring_pos + 8][80] !== 1'b1 || ring_mem[ring_pos][16] !== 1'b0
+        || first_slice[60] !== 1'b1 || first_slice[62] !== 1'b0
+        || second_slice[60] !== 1'b1 || second_slice[62] !== 1'b0 || first_slice[61] === second_slice[61])
+      stop($sformatf("the frames before segment %0d are not whole frames without restart", segment));
   endtask
 
   task automatic open_segment_ends(input int segment);
@@ -839,7 +863,7 @@ module concealer_tb;
       $display("core reset %s at cycle %0d: descriptor %0d, ring %0d, fill %0d, output %0d beats into the segment",
                places[segment], cycle, desc_pos - seg_desc_start[segment], ring_pos - seg_ring_start[segment],
                fill_pos - seg_fill_start[segment], out_pos - seg_out_start[segment]);
-      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment);
+      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment, 1'b1, 1'b1);
       reg_expect(ADDR_BIAS, 32'h21, $sformatf("core_reset: BIAS kept through a reset %s", places[segment]));
     end
     wait_output(5);
@@ -1092,7 +1116,40 @@ module concealer_tb;
     if (status[28:16] !== 13'h0)
       fail($sformatf("bist: BIST_FAIL %b in the second run", status[28:16]));
     wait_output(1);
-    expect_idle("bist");
+    expect_idle("bist: after the second run");
+    reg_write(ADDR_STATUS, 32'h1 << BIST_DONE);
+
+    // Refused after the last block has drained while the next run's slices are held
+    // The first run is sent again. It starts a run, so its output does not depend on what came before.
+    desc_end = seg_desc_start[0];
+    ring_end = seg_ring_start[0];
+    fill_end = seg_fill_start[0];
+    out_end = seg_out_start[0];
+    point_at(0);
+    bist_refused_held("part of a slice", seg_fill_start[0] + 60);
+    bist_refused_held("a whole slice of each reference", seg_fill_start[0] + 2 * SLICE_BEATS);
+    open_segment(0);
+    wait_output(0);
+    expect_idle("bist: run after the refused starts", (seg_out_end[0] + seg_out_end[1]) / BLOCK_BEATS);
+  endtask
+
+  task automatic bist_refused_held(input string what, input int fill_target);
+    logic [31:0] status;
+    fill_end = fill_target;
+    wait_until($sformatf("bist: %s of the next run taken", what), 30000, fill_pos, fill_target);
+    settle();
+    reg_write(ADDR_CONTROL, 32'h1);
+    for (int look = 0; look < 4; look++) begin
+      status_read(status);
+      if (!status[BIST_REFUSED] || status[BIST_RUNNING] || status[BIST_DONE])
+        fail($sformatf("bist: a start after the run drained, with %s of the next run held (%0d fill beats), was not refused (STATUS %h)",
+                       what, fill_pos - seg_fill_start[0], status));
+      repeat (50) @(posedge clk);
+    end
+    $display("bist: start with %s of the next run held (%0d fill beats) checked at cycle %0d", what,
+             fill_pos - seg_fill_start[0], cycle);
+    reg_write(ADDR_STATUS, 32'h1 << BIST_REFUSED);
+    reg_expect(ADDR_STATUS, 32'h0, $sformatf("bist: STATUS after clearing BIST_REFUSED, %s held", what), 32'hE);
   endtask
 
   task automatic test_bist_fault();
