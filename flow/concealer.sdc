@@ -43,6 +43,13 @@ if {$concealer_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+if {$concealer_mode eq "flow"} {
+    # The flow leaves test_mode and scan_en free, so that the capture and shift
+    # register paths are repaired together with the functional ones. Both pins
+    # are static in every mode that signoff times, so no path from them is.
+    set_false_path -from [get_ports {test_mode scan_en}]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

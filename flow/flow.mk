@@ -28,32 +28,101 @@ define stage
 	set -o pipefail; $(OPENROAD) $(1) 2>&1 | tee $(FLOW_LOGS)/$(notdir $(basename $(1))).log
 endef
 
-.PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-place flow-cts \
-	flow-timing flow-check flow-early flow-ci flow-cells flow-image
+.PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-place flow-cts flow-groute flow-route flow-final flow-gds flow-views \
+	flow-timing flow-check flow-early flow-ci flow-cells flow-image power-sources power-sources-check
+
+# CONTENT STAMPS
+# A checkout is laid anew each time, so file dates say nothing. Each stage
+# depends on a stamp that holds the hash of its inputs and is rewritten only
+# when that hash changes.
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+COMMON_TCL = flow/tcl/libraries.tcl flow/tcl/constraints.tcl flow/tcl/estimates.tcl flow/tcl/supplies.tcl
+FUNC_SDC = flow/concealer.sdc flow/concealer_func.sdc
+FLOW_SDC = flow/concealer.sdc flow/concealer_flow.sdc
+
+define stamp_rule
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE)"; sha256sum $(sort $(2)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stamp_rule,01_synth,$(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl $(FUNC_SDC)))
+$(eval $(call stamp_rule,02_scan,flow/tcl/libraries.tcl flow/tcl/2_scan.tcl))
+$(eval $(call stamp_rule,03_floorplan,$(COMMON_TCL) flow/tcl/3_floorplan.tcl flow/settings.tcl $(FUNC_SDC)))
+$(eval $(call stamp_rule,04_grid,$(COMMON_TCL) flow/tcl/4_grid.tcl))
+$(eval $(call stamp_rule,05_place,$(COMMON_TCL) flow/tcl/5_place.tcl flow/settings.tcl $(FLOW_SDC)))
+$(eval $(call stamp_rule,06_cts,$(COMMON_TCL) $(wildcard flow/tcl/6_cts*.tcl flow/tcl/cts_*.tcl) flow/tcl/corners.tcl scripts/report_clock_tree.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC)))
+$(eval $(call stamp_rule,07_groute,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/7_groute.tcl flow/settings.tcl $(FLOW_SDC)))
+$(eval $(call stamp_rule,08_route,flow/tcl/estimates.tcl flow/tcl/8_droute.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,09_final,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/9_finish.tcl $(FLOW_SDC)))
+$(eval $(call stamp_rule,gds,flow/flow.mk))
+$(eval $(call stamp_rule,views,flow/tcl/10_views.tcl $(FUNC_SDC)))
+
+.PHONY: FORCE
+FORCE:
 
 # SYNTHESIS
-$(FLOW_BUILD)/01_synth.v: $(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl flow/concealer.sdc
+# ORFS follows dates too, so its synthesis results are cleared first.
+$(FLOW_BUILD)/01_synth.v: $(FLOW_STAMPS)/01_synth.sha
 	@mkdir -p $(FLOW_LOGS)
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/01_synth_stat.txt
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(FLOW_BUILD)/01_synth_stat.txt | sed 's/^/synthesis: LANES=$(LANES) /'
 
 # OWN STAGES
-$(FLOW_BUILD)/02_scan.odb: $(FLOW_BUILD)/01_synth.v flow/tcl/libraries.tcl flow/tcl/2_scan.tcl
+$(FLOW_BUILD)/02_scan.odb: $(FLOW_BUILD)/01_synth.v $(FLOW_STAMPS)/02_scan.sha
 	$(call stage,flow/tcl/2_scan.tcl)
 
-$(FLOW_BUILD)/03_floorplan.odb: $(FLOW_BUILD)/02_scan.odb flow/tcl/3_floorplan.tcl flow/settings.tcl flow/concealer.sdc
+$(FLOW_BUILD)/03_floorplan.odb: $(FLOW_BUILD)/02_scan.odb $(FLOW_STAMPS)/03_floorplan.sha
 	$(call stage,flow/tcl/3_floorplan.tcl)
 
-$(FLOW_BUILD)/04_grid.odb: $(FLOW_BUILD)/03_floorplan.odb flow/tcl/4_grid.tcl flow/tcl/supplies.tcl
+$(FLOW_BUILD)/04_grid.odb: $(FLOW_BUILD)/03_floorplan.odb $(FLOW_STAMPS)/04_grid.sha
 	$(call stage,flow/tcl/4_grid.tcl)
 
-$(FLOW_BUILD)/05_place.odb: $(FLOW_BUILD)/04_grid.odb flow/tcl/5_place.tcl flow/tcl/constraints.tcl flow/tcl/supplies.tcl
+$(FLOW_BUILD)/05_place.odb: $(FLOW_BUILD)/04_grid.odb $(FLOW_STAMPS)/05_place.sha
 	$(call stage,flow/tcl/5_place.tcl)
 
-$(FLOW_BUILD)/06_cts.odb: $(FLOW_BUILD)/05_place.odb flow/tcl/6_cts.tcl scripts/report_clock_tree.tcl
+$(FLOW_BUILD)/06_cts.odb: $(FLOW_BUILD)/05_place.odb $(FLOW_STAMPS)/06_cts.sha
 	$(call stage,flow/tcl/6_cts.tcl)
+
+$(FLOW_BUILD)/07_groute.odb: $(FLOW_BUILD)/06_cts.odb $(FLOW_STAMPS)/07_groute.sha
+	$(call stage,flow/tcl/7_groute.tcl)
+
+$(FLOW_BUILD)/08_route.odb: $(FLOW_BUILD)/07_groute.odb $(FLOW_STAMPS)/08_route.sha
+	$(call stage,flow/tcl/8_droute.tcl)
+
+$(FLOW_BUILD)/09_final.odb: $(FLOW_BUILD)/08_route.odb $(FLOW_STAMPS)/09_final.sha
+	$(call stage,flow/tcl/9_finish.tcl)
+
+# GDS
+# KLayout reads the DEF with the technology file that ORFS generates from the
+# LEFs, and merges the cells' GDS. The SRAM macros have no GDS in the kit.
+KLAYOUT_LYT = $(FLOW_BUILD)/klayout/klayout.lyt
+STREAM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(FLOW_BUILD)/concealer.gds: $(FLOW_BUILD)/09_final.odb $(FLOW_STAMPS)/gds.sha
+	@mkdir -p $(FLOW_BUILD)/klayout $(FLOW_LOGS)
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(KLAYOUT_LYT) \
+		--lef-files $(FLOW_BUILD)/klayout/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(FLOW_BUILD) \
+		--map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+	set -o pipefail; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=concealer \
+		-rd in_def=$(FLOW_BUILD)/09_final.def \
+		-rd in_files="$(STREAM_GDS)" \
+		-rd seal_file="" \
+		-rd out_file=$@.tmp \
+		-rd tech_file=$(KLAYOUT_LYT) \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	mv $@.tmp $@
 
 flow-synth: $(FLOW_BUILD)/01_synth.v
 flow-scan: $(FLOW_BUILD)/02_scan.odb
@@ -61,6 +130,10 @@ flow-floorplan: $(FLOW_BUILD)/03_floorplan.odb
 flow-grid: $(FLOW_BUILD)/04_grid.odb
 flow-place: $(FLOW_BUILD)/05_place.odb
 flow-cts: $(FLOW_BUILD)/06_cts.odb
+flow-groute: $(FLOW_BUILD)/07_groute.odb
+flow-route: $(FLOW_BUILD)/08_route.odb
+flow-final: $(FLOW_BUILD)/09_final.odb
+flow-gds: $(FLOW_BUILD)/concealer.gds
 
 # REPORTS AND CHECKS
 flow-timing: $(FLOW_BUILD)/05_place.odb
@@ -77,7 +150,17 @@ flow-check: $(FLOW_BUILD)/03_floorplan.odb $(FLOW_BUILD)/05_place.odb
 flow-early: $(FLOW_BUILD)/05_place.odb
 	signoff run signoff/concealer.toml --early $<
 
-flow-ci: flow-check flow-early
+# POWER SOURCES
+# signoff/concealer.power.toml is generated from the grid database. The check
+# holds the committed file to a fresh one.
+power-sources: $(FLOW_BUILD)/04_grid.odb
+	CHECK_DB=$< POWER_SOURCES=signoff/concealer.power.toml $(OPENROAD) scripts/write_power_sources.tcl
+
+power-sources-check: $(FLOW_BUILD)/04_grid.odb
+	CHECK_DB=$< POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml $(OPENROAD) scripts/write_power_sources.tcl
+	diff signoff/concealer.power.toml $(FLOW_BUILD)/power_sources.toml
+
+flow-ci: flow-check power-sources-check flow-early
 
 flow-image: $(FLOW_BUILD)/05_place.odb
 	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(FLOW_BUILD)/placed_full.png $(OPENROAD) scripts/save_layout_image.tcl
@@ -87,3 +170,14 @@ flow-image: $(FLOW_BUILD)/05_place.odb
 flow-cells:
 	$(MAKE) -f flow/flow.mk flow-synth LANES=7
 	$(MAKE) -f flow/flow.mk flow-synth LANES=8
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist and SDC, and a Liberty model and SPEF per corner.
+VIEW_CORNERS = SS TT FF
+$(FLOW_BUILD)/views/concealer_%.lib: $(FLOW_BUILD)/09_final.odb $(FLOW_STAMPS)/views.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) flow/tcl/10_views.tcl 2>&1 | tee $(FLOW_LOGS)/10_views_$*.log
+
+flow-views: $(FLOW_BUILD)/concealer.gds $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/concealer_$(corner).lib)
+	cp $(FLOW_BUILD)/concealer.gds $(FLOW_BUILD)/views/concealer.gds
+	ls -l $(FLOW_BUILD)/views

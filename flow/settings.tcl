@@ -18,3 +18,8 @@ set register_chains 1
 # ROUTING
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_only_layers {M8 M9}
+
+# REPAIR
+# Hold is repaired to 10 ps past zero at both corners, for the difference
+# between the flow's parasitics and the extracted ones.
+set hold_margin 10

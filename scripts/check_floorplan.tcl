@@ -53,7 +53,7 @@ dict for {side patterns} $required_sides {
 }
 
 # UTILIZATION
-# Standard cells and macros over the core, taps aside.
+# Standard cells and macros over the core, taps, fill and decaps aside.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set area 0.0
@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {[string match TAPCELL* [$master getName]]} {
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -156,11 +156,11 @@ if {[llength $macros] != 13} {
 }
 
 # HALOS
-# No standard cell other than a tap or a hold delay cell lies within the halo.
+# No logic cell lies within the halo. Taps, fill and decaps may.
 set halo_hits 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -210,6 +210,9 @@ foreach bterm [$block getBTerms] {
     if {$side ne $wanted} {
         fail "$name on the $side edge, wanted $wanted"
         incr misplaced
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        fail "$name reaches outside the die"
     }
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
     if {[$layer getName] ni $signal_layers} {

@@ -2,7 +2,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Taps, fill and macros are left out of the Vt count.
+# Taps, fill, decaps and macros are left out of the Vt count and the cell area.
 set counts {L 0 R 0 SL 0}
 set cell_area 0.0
 set macro_area 0.0
@@ -13,10 +13,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
+    set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
         dict incr counts $vt
     }

@@ -253,10 +253,12 @@ proc place_side {ports side from to} {
             set along [expr {$along - ($high - $low)}]
         }
         set position [expr {$low + $along}]
+        # The location is the pin's centre, so the pin is pushed inward until
+        # its outer edge lies on the die boundary.
         switch $side {
-            west  { place_pin -pin_name $port -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} }
-            east  { place_pin -pin_name $port -layer M4 -location [list $::die_width $position] -pin_size {0.192 0.024} }
-            south { place_pin -pin_name $port -layer M5 -location [list $position 0] -pin_size {0.024 0.192} }
+            west  { place_pin -pin_name $port -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+            east  { place_pin -pin_name $port -layer M4 -location [list $::die_width $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+            south { place_pin -pin_name $port -layer M5 -location [list $position 0] -pin_size {0.024 0.192} -force_to_die_boundary }
         }
         set offset [expr {$offset + $step}]
     }

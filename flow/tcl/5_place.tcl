@@ -3,7 +3,7 @@ source flow/tcl/libraries.tcl
 source flow/tcl/estimates.tcl
 source flow/tcl/constraints.tcl
 source flow/tcl/supplies.tcl
-read_constraints flow/concealer_func.sdc
+read_constraints flow/concealer_flow.sdc
 source $::env(FLOW_SETTINGS)
 
 set block [ord::get_db_block]

@@ -1,0 +1,2 @@
+set concealer_mode flow
+source flow/concealer.sdc

@@ -1,0 +1,50 @@
+read_db $::env(FLOW_BUILD)/06_cts.odb
+source flow/tcl/corners.tcl
+source flow/tcl/estimates.tcl
+source flow/tcl/constraints.tcl
+source flow/tcl/supplies.tcl
+read_constraints flow/concealer_flow.sdc
+source $::env(FLOW_SETTINGS)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# M2 carries most pin access in ASAP7 rows, so it keeps half its tracks free.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_build/07_congestion.rpt -verbose
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/07_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/07_congestion_timing.rpt
+
+# FILL
+# Decaps and fillers go in before detailed routing, so that the router sees them.
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -global_routing
+check_constraints
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_worst_slack -min -corner slow
+report_worst_slack -min -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $flow_build/07_groute.odb
