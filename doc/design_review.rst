@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below comes with the case that fails, its severity, the fix
 that is now in the plan or the specification, and the testbench run or
 flow run that covers it. Testbench runs are named by their ``+test=``
-argument. A second set of cases, found later by reading the plan, follows
-the first.
+argument. A second set of cases, found later by reading the plan and the
+RTL, follows the first.
 
 First review
 ------------
@@ -161,4 +161,16 @@ Second review
        partial, is held for a block that has not started. BIST empties
        the slots, and the fabric sends no slice beyond a run's last block
        plus one.
-     - ``bist``
+     - ``bist`` (a start after the run drained, with part of the next
+       run's first slice held and then a whole slice of each reference
+       held, must be refused, and that run is then checked beat by beat)
+   * - 16
+     - The plan states that four consecutive chroma words always lie in
+       four banks. For a run that starts at word 2 of a chroma row the
+       fourth word falls in the bank of the first, so a single read cycle
+       cannot fetch it.
+     - moderate
+     - The engine reads such a run in two cycles, and the plan's bank
+       mapping and read counts say so.
+     - ``workload`` (random vector phases, so chroma runs start at every
+       word, though how often each start word occurs was not counted)
