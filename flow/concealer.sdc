@@ -46,10 +46,11 @@ if {$concealer_mode eq "shift"} {
 if {$concealer_mode eq "flow"} {
     # The flow leaves test_mode and scan_en free, so that the capture and shift
     # register paths are repaired together with the functional ones. Both pins
-    # are static in every mode that signoff times, so paths from them are bound
-    # only to two core periods, to keep their fanout trees buffered, and their
-    # hold is not checked, so that no hold buffers go into those trees.
-    set_max_delay [expr {2 * $clk_period}] -from [get_ports {test_mode scan_en}]
+    # are static in every mode that signoff times. A scan enable change must
+    # still settle within one shift cycle, so paths from them are bound to the
+    # 10 ns shift period less its 2 ns port budget. Their hold is not checked,
+    # so that no hold buffers go into those fanout trees.
+    set_max_delay 8000 -from [get_ports {test_mode scan_en}]
     set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
