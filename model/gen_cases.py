@@ -350,7 +350,14 @@ def case_edges():
         [(0, 0)] * 2, [(0, 0)] * 2, [(0, 0)] * 2, [(0, 0)] * 2, 0x00))))
     case.run(ROWS - 1, 0, [Block(vectors=fixed_vectors(
         [(-4096, -4096), (4095, 4095)], [(-52, -84), (51, 83)], [(60, 90), (-60, -90)], [(-53, 84), (52, -85)], 0xFF))])
-    case.close()
+
+    # Reference 1 has no candidate in the first block, so the second takes left1 from its descriptor.
+    def valid_bits(valid):
+        return lambda ctx: (natural_vectors(ctx, drop=0.0)[0], valid)
+    case.run(1, 9, [Block(vectors=valid_bits(0x0F)), Block(vectors=valid_bits(0x1B))])
+    results = case.close()
+    first, second = results[-2], results[-1]
+    assert first.chosen[1] is None and second.chosen[1] == cm.clamp_vector(second.desc.left[1]) != (0, 0)
     return case
 
 

@@ -39,6 +39,7 @@ module concealer_tb;
   localparam int RESET_AXI_CYCLES = 4;
   localparam int STALL_LIMIT = 20000;      // clk cycles without an output beat while one is expected
   localparam int AXI_LIMIT = 200;          // axi_clk cycles for one handshake
+  localparam int LONG_STALL = 6000;        // clk cycles of out_ready low in backpressure
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -331,15 +332,20 @@ module concealer_tb;
     last_beat_cycle = cycle;
   endtask
 
+  int stall_from = -1;                     // out_ready low once this many beats are checked
+
   always @(posedge clk) begin
     if (out_valid && out_ready && !sink_held)
       check_beat();
-    case (ready_mode)
-      READY_ALWAYS: out_ready <= 1'b1;
-      READY_RANDOM: out_ready <= $urandom_range(99) < ready_percent;
-      READY_QUARTER: out_ready <= (cycle % 4) == 3;
-      default: out_ready <= 1'b0;
-    endcase
+    if (stall_from >= 0 && out_pos >= stall_from)
+      out_ready <= 1'b0;
+    else
+      case (ready_mode)
+        READY_ALWAYS: out_ready <= 1'b1;
+        READY_RANDOM: out_ready <= $urandom_range(99) < ready_percent;
+        READY_QUARTER: out_ready <= (cycle % 4) == 3;
+        default: out_ready <= 1'b0;
+      endcase
   end
 
   // The output must hold its beat until it is taken, except when a core reset drops it.
@@ -649,7 +655,9 @@ module concealer_tb;
   // Hold the sources off once no transfer may happen, move every stream to the segment, then release.
   // A negative segment leaves the streams where they are, and a closed one is sent later by open_segment.
   // With stale set, each stream first sends the last frame of the segment before, which must be discarded.
-  task automatic core_reset(input int segment, input int length, input bit open = 1'b1, input bit stale = 1'b0);
+  // The descriptor stream can start a few beats earlier still, inside the frame before that one.
+  task automatic core_reset(input int segment, input int length, input bit open = 1'b1, input bit stale = 1'b0,
+                            input int partial_beats = 0);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
@@ -658,7 +666,7 @@ module concealer_tb;
     if (segment >= 0) begin
       point_at(segment);
       if (stale)
-        point_at_stale_frames(segment);
+        point_at_stale_frames(segment, partial_beats);
       desc_end = desc_pos;
       ring_end = ring_pos;
       fill_end = fill_pos;
@@ -677,13 +685,14 @@ module concealer_tb;
 
   // Step each stream back by one frame: the last descriptor, ring and slice of each reference of the
   // segment before. None of them may carry restart.
-  task automatic point_at_stale_frames(input int segment);
+  task automatic point_at_stale_frames(input int segment, input int partial_beats);
     logic [127:0] first_slice;
     logic [127:0] second_slice;
-    if (segment < 1 || seg_desc_end[segment - 1] - seg_desc_start[segment - 1] < 4
+    if (segment < 1 || seg_desc_end[segment - 1] - seg_desc_start[segment - 1] < 4 + partial_beats
         || seg_ring_end[segment - 1] - seg_ring_start[segment - 1] < 9
         || seg_fill_end[segment - 1] - seg_fill_start[segment - 1] < 2 * SLICE_BEATS)
       stop($sformatf("no whole frames before segment %0d to send as stale frames", segment));
+
     desc_pos = seg_desc_start[segment] - 4;
     ring_pos = seg_ring_start[segment] - 9;
     fill_pos = seg_fill_start[segment] - 2 * SLICE_BEATS;
@@ -694,6 +703,14 @@ module concealer_tb;
         || first_slice[60] !== 1'b1 || first_slice[62] !== 1'b0
         || second_slice[60] !== 1'b1 || second_slice[62] !== 1'b0 || first_slice[61] === second_slice[61])
       stop($sformatf("the frames before segment %0d are not whole frames without restart", segment));
+
+    // Partial frame ahead of the stale one
+    // Its first beat must have bit 53 set, so that it would pass for a restart if its beat number were ignored.
+    desc_pos -= partial_beats;
+    if (partial_beats > 0 && (partial_beats > 3 || desc_mem[desc_pos][63:62] !== 2'(4 - partial_beats)
+                              || desc_mem[desc_pos][53] !== 1'b1))
+      stop($sformatf("the %0d descriptor beats before the stale frame of segment %0d are not a frame end with bit 53 set",
+                     partial_beats, segment));
   endtask
 
   task automatic open_segment_ends(input int segment);
@@ -800,6 +817,7 @@ module concealer_tb;
   endtask
 
   task automatic test_backpressure();
+    logic [31:0] count_before;
     load_case("backpressure");
     initial_reset();
     desc_gap = 30;
@@ -808,6 +826,21 @@ module concealer_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     open_segment(0);
+
+    // Long out_ready stall in the second block
+    // The stall starts with beat 42 on the port. Every drain read of the block is then issued but the
+    // beat FIFO is full, so its trailer stays queued while the three blocks behind it finish.
+    stall_from = BLOCK_BEATS + 42;
+    wait_until("backpressure: stall in the second block", 60000, out_pos, stall_from);
+    reg_read(ADDR_BLOCK_COUNT, count_before);
+    repeat (LONG_STALL) @(posedge clk);
+    reg_expect(ADDR_STATUS, 32'h1 << BUSY, "backpressure: BUSY during the stall", 32'h1 << BUSY);
+    reg_expect(ADDR_BLOCK_COUNT, count_before, "backpressure: BLOCK_COUNT during the stall");
+    if (out_pos != stall_from)
+      fail($sformatf("backpressure: %0d output beats taken with out_ready low", out_pos - stall_from));
+    last_beat_cycle = cycle;
+    stall_from = -1;
+
     wait_until("backpressure: four blocks out", 60000, out_pos, 4 * BLOCK_BEATS);
     ready_mode = READY_QUARTER;
     wait_output(0);
@@ -863,11 +896,15 @@ module concealer_tb;
       $display("core reset %s at cycle %0d: descriptor %0d, ring %0d, fill %0d, output %0d beats into the segment",
                places[segment], cycle, desc_pos - seg_desc_start[segment], ring_pos - seg_ring_start[segment],
                fill_pos - seg_fill_start[segment], out_pos - seg_out_start[segment]);
-      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment, 1'b1, 1'b1);
+      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment, 1'b1, 1'b1, segment == 1 ? 2 : 0);
       reg_expect(ADDR_BIAS, 32'h21, $sformatf("core_reset: BIAS kept through a reset %s", places[segment]));
     end
     wait_output(5);
     expect_idle("core_reset");
+
+    // Beats and frames dropped while a stream waits for its restart are not errors
+    reg_expect(ADDR_STATUS, 32'h0, "core_reset: DESC_ERROR or RING_ERROR after discarded frames",
+               (32'h1 << DESC_ERROR) | (32'h1 << RING_ERROR));
   endtask
 
   task automatic test_reg_reset();
