@@ -264,7 +264,9 @@ Positions are relative to the block's top-left luma sample. Every ring
 has all nine beats. The samples of a side that the descriptor marks
 unavailable are ignored. A header whose ``bx`` or ``by`` differs from the
 descriptor of the block that uses the ring sets ``STATUS.RING_ERROR``, and
-the block is processed all the same.
+the block is processed all the same. A ring whose ``nbr_last`` comes on any
+beat but the ninth is malformed. It is discarded whole and sets
+``STATUS.RING_ERROR``.
 
 Reference fill
 --------------

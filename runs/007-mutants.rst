@@ -54,9 +54,11 @@ a stale ring frame as the next block's.
        is not vacuous.
    * - ``select_weights.sv:563``, ``second_valid`` stuck at 0
      - equivalent by reasoning
-     - a new block starts only after the trailer of the block before has
-       left ``out_stage``, which clears ``second_valid``. The mutant passed
-       all runs, also with long ``out_ready`` stalls.
+     - the mutant lets a block start while the selector's second trailer
+       entry is full, but that block's first accumulator write still waits
+       for its buffer, which is busy until the queued trailers have left.
+       The mutant passed all runs, also the ``backpressure`` stall that now
+       fills the second entry (run 009).
    * - ``select_weights.sv:554``, ``tag[1]`` stuck at 1
      - equivalent by reasoning
      - ``tag`` changes only while neither store is accessed, and each block
@@ -73,9 +75,9 @@ a stale ring frame as the next block's.
 
 No test was added for the last five. The throughput mutant could only be
 caught by a rate bound tighter than the specification's, which we did not
-add. None of the twelve runs fills the selector's second trailer entry. A
+add. None of the twelve runs filled the selector's second trailer entry. A
 long-stall stimulus reaches it but catches no drawn mutant, so it was left
-out of the bench.
+out of the bench at first. It was added later for coverage (run 009).
 
 After the new test the check scored 27 of 30 over all modules and 18 of 20
 in control logic, and the bench passed 16 of 16 with the twelve runs taking
