@@ -55,7 +55,7 @@ module filter_lane #(
     operand[16] = select[80 +: SW];
   end
 
-  // CARRY-SAVE REDUCTION, 17 TO 4
+  // CARRY-SAVE REDUCTION, 17 TO 3
   function automatic logic [2*SW-1:0] compress(input logic [SW-1:0] a, input logic [SW-1:0] b,
                                                input logic [SW-1:0] c);
     logic [SW-2:0] carry;
@@ -67,6 +67,7 @@ module filter_lane #(
   logic [SW-1:0] level2 [8];
   logic [SW-1:0] level3 [6];
   logic [SW-1:0] level4 [4];
+  logic [SW-1:0] level5 [3];
 
   always_comb begin
     for (int g = 0; g < 5; g++) begin
@@ -88,29 +89,33 @@ module filter_lane #(
     for (int g = 0; g < 2; g++) begin
       {level4[2 * g + 1], level4[2 * g]} = compress(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
     end
+
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
   end
 
   // PIPELINE
-  logic [SW-1:0] partial [4];
+  // The last carry-save level sits ahead of the sum stage, which then holds
+  // one level and the carry-propagate add only.
+  logic [SW-1:0] partial [3];
 
   always_ff @(posedge clk) begin
     if (load_terms) begin
-      for (int k = 0; k < 4; k++) begin
-        partial[k] <= level4[k];
+      for (int k = 0; k < 3; k++) begin
+        partial[k] <= level5[k];
       end
     end
   end
 
-  logic [SW-1:0] stage_b [4];
+  logic [SW-1:0] stage_b [2];
 
   always_comb begin
     {stage_b[1], stage_b[0]} = compress(partial[0], partial[1], partial[2]);
-    {stage_b[3], stage_b[2]} = compress(stage_b[0], stage_b[1], partial[3]);
   end
 
   always_ff @(posedge clk) begin
     if (load_sum) begin
-      sum <= stage_b[2] + stage_b[3];
+      sum <= stage_b[0] + stage_b[1];
     end
   end
 
