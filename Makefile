@@ -1,10 +1,11 @@
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/concealer.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-.PHONY: ci bench mutants coverage vectors vectors-check model-test signoff
+.PHONY: ci bench mutants coverage vectors vectors-check model-test signoff own-checks
 
 # FUNCTION
 bench:
@@ -29,9 +30,20 @@ vectors-check:
 	python3 model/gen_cases.py --out build/vectors
 	diff -r tests/cases build/vectors
 
+# OWN CHECKS
+# What signoff does not measure, on the routed database.
+FINAL_DB = $(FLOW_BUILD)/09_final.odb
+
+own-checks: $(FINAL_DB)
+	CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_cells.tcl
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
+	$(MAKE) scan-shift reset-xcheck netlist-bist DB=$(FINAL_DB)
+
 # SIGN-OFF
-signoff: flow-cts
-	$(SIGNOFF)
+# Both run to the end, and either failing fails the target.
+signoff: flow-gds
+	status=0; $(MAKE) -k own-checks || status=1; $(SIGNOFF) || status=1; exit $$status
 
 # CI
 # Function first, then the flow through placement, its own checks and the

@@ -43,8 +43,12 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_worst_slack -min -corner slow
-report_worst_slack -min -corner fast
+foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "groute: %s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $flow_build/07_groute.odb
