@@ -287,13 +287,25 @@ Clock tree
 ^^^^^^^^^^
 
 The tree must stay within 350 ps of insertion delay and 80 ps of skew at
-the registers, at every corner. An RVT BUFx12 tree would take about
-360 ps of insertion on its own at SS, so flops, clock gates and clock
-buffers are LVT. A buffered trunk on M6 and M7, at double width and
-spacing, runs from the south-west pin to the centre of the register mass,
-and a balanced tree grows from there. Macro clock pins hang on the
-register tree. ``axi_clk`` gets a short tree whose root delay matches the
-mean ``clk`` insertion within 30 ps.
+the registers, at every corner. Flops are LVT. A buffered trunk on M6 and
+M7 runs from the south-west pin to the centre of the register mass, and a
+balanced tree grows from there. Macro clock pins hang on the register
+tree. ``axi_clk`` gets a short tree whose root delay matches the mean
+``clk`` insertion within 30 ps.
+
+The tree is built by script, because the tree builder grew a deep subtree
+below each of the 183 clock gates and reached 739 ps. Every clock gate is
+cloned, one clone per cluster of about 12 flops, so that every flop sits
+behind one leaf driver and the tree above is balanced over alike drivers.
+The die is 275 x 185 um, not the 200 x 133 um that the first estimate of
+300 ps assumed, and the farthest flops are about 440 um of wire from the
+pin. Two choices follow from the measurements:
+
+- Clock buffers and clock gates are SLVT. The same tree in LVT ends at
+  421 ps at SS, and in SLVT at about 357 ps.
+- The trunk is routed at double spacing and the default width. M6 and M7
+  allow a width of 0.032 um or of 0.16 um and more, so a double-width
+  wire breaks the width table.
 
 Floorplan
 ---------
