@@ -169,7 +169,7 @@ proc lay_trunk {clock} {
         set buffer [odb::dbInst_create $block $master "${clock}_trunk_$stage"]
         [$buffer findITerm A] connect $input
         if {$stage < $stages} {
-            set output [odb::dbNet_create $block "${clock}_trunk_$stage"]
+            set output [odb::dbNet_create $block "${clock}_trunk_${stage}_out"]
             $output setSigType CLOCK
             lappend ::trunk_nets $output
         } else {

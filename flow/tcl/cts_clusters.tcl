@@ -74,12 +74,13 @@ proc place_centred {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# A buffer on input, at the centre of the sinks that it will drive, with an
-# output net of its own name.
+# A buffer on input, at the centre of the sinks that it will drive. Its
+# output net takes its name with _out, since an instance and a net of one
+# name are illegal in the written Verilog.
 proc add_buffer {master name input sinks} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
