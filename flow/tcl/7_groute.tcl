@@ -3,6 +3,8 @@ source flow/tcl/corners.tcl
 source flow/tcl/estimates.tcl
 source flow/tcl/constraints.tcl
 source flow/tcl/supplies.tcl
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
 read_constraints flow/concealer_flow.sdc
 source $::env(FLOW_SETTINGS)
 set_propagated_clock [all_clocks]

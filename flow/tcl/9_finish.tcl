@@ -2,6 +2,8 @@ read_db $::env(FLOW_BUILD)/08_route.odb
 source flow/tcl/corners.tcl
 source flow/tcl/constraints.tcl
 source flow/tcl/supplies.tcl
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
 read_constraints flow/concealer_flow.sdc
 
 # CHECKS
