@@ -1,10 +1,10 @@
 read_db $::env(FLOW_BUILD)/07_groute.odb
 set flow_build $::env(FLOW_BUILD)
-source flow/tcl/estimates.tcl
 source $::env(FLOW_SETTINGS)
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
     -output_drc $flow_build/08_route_drc.rpt \
     -output_maze $flow_build/08_maze.log \
     -droute_end_iter 64 \
