@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is a run of the flow on the full design at LANES = 8 unless noted.
+Runs 001 to 005 are at LANES = 8 unless noted, and later runs at LANES = 7.
 Slack is at the slow corner with 5% derates, 10% on the macros and 25 ps of
 setup uncertainty, in the ``func`` mode, from placement parasitics. Hold
-before the tree is read with ideal clocks. Figures that rest on the macros'
-typical-only Liberty are estimates. Overflow and DRC counts need global and
-detailed routing, which these runs did not reach.
+before the tree is read with ideal clocks. Runs 010 and 011 read the flow
+constraints with the tree built, from placement and global route parasitics,
+and give hold at SS and FF. Figures that rest on the macros' typical-only
+Liberty are estimates. No run has reached detailed routing yet, so there are
+no DRC counts.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +61,64 @@ detailed routing, which these runs did not reach.
      -
      -
      -
+   * - :doc:`006-placement-seven-lanes`
+     - detailed placement
+     - -29.3
+     - -143.8
+     - -6.3
+     -
+     -
+     - 26,518 (cells 20,022)
+   * - :doc:`007-mutants`
+     - function only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`008-placement-stopped-on-enables`
+     - placement, stopped at its constraint check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`009-coverage`
+     - function only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`010-scripted-clock-tree`
+     - clock tree and repair
+     - -110.4
+     - -14,525.7
+     - +16.4 (SS), +7.6 (FF)
+     -
+     -
+     - 28,192 (cells 21,696)
+   * - :doc:`011-global-route`
+     - global route, no repair
+     - -135.3
+     - -33,219.3
+     - +12.2 (SS), -3.3 (FF)
+     - 0
+     -
+     -
+   * - :doc:`012-placement-split-sum`
+     - clock tree
+     - -57.9 (placed)
+     - -334.3 (placed)
+     - -6.4 (placed, ideal clocks)
+     -
+     -
+     -
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
-macros). The placed layout of run 003, with the supply straps left out:
+macros). The placed layout of run 012, with the supply straps left out:
 
 .. image:: placed.png
