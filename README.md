@@ -12,30 +12,35 @@ configuration.
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. It has been taken through placement and
-a trial clock tree; routing, GDS and the full sign-off run are still open.
+The design is **not signed off**. It has been taken through placement, a
+scripted clock tree and global routing; detailed routing, the GDS and the
+whole sign-off run are still open (`signoff/pending`).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Commit 1304383
-holds the RTL and flow of every figure below; the placement and tree
-figures were made at LANES = 8, before LANES was set to 7.
+Figures name the run that made them (records in `runs/`) and the commit of
+the RTL that run used. Placement and tree figures are at the slow corner
+from placement parasitics unless the run says otherwise.
 
-| target | specification | measured | run | status |
+| target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run | met |
-| lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | first synthesis, `runs/001` | set |
-| cells | about 50,000 (sign-off ceiling 150,000) | 133,093 at 7 lanes (clean clone of 1304383), 149,307 at 8 | `make flow-synth`, `runs/001` | planned size missed, ceiling met |
-| testbench | twelve runs pass | 12 of 12 pass | `make bench` | met |
-| coverage | 90% lines and branches | passes (3 of 3 items) | `signoff --only mutants,coverage`, RTL of d3c2d23 | met |
-| mutants | 26 of 30, 14 of 20 control | not run: the Yosys-read RTL fails smoke | `make mutants` | open, `tb/pending` |
-| core clock at SS | 841.75 ps, WNS within -42 ps at placement | WNS -63.9 ps, TNS -2,094 ps (func); capture -18.5 ps | `runs/003`, 8 lanes | open |
-| clock insertion / skew | 350 ps / 80 ps | 632 ps mean, 157 ps skew (clk, trial tree) | `runs/005`, 8 lanes | open |
-| utilization | 54% at floorplan | 54.0% at floorplan, 56.4% placed | `runs/003` | met |
-| die | 3:2 at 54% | 275.18 x 184.68 um at 7 lanes (281.93 x 189.54 at 8) | `make ci` in a clean clone of 1304383; `runs/001` | set, not yet locked |
-| SLVT share | at most 28% of cells | 9.2% placed | `runs/003` | met |
-| routing, DRC, LVS, IR, power, hold at FF | sign-off | not reached | | open |
-
+| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run, 7e299ac | met |
+| lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
+| cells | about 50,000 (sign-off ceiling 150,000) | 133,938 at 7 lanes | `runs/012`, 7e299ac | planned size missed, ceiling met |
+| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `make bench`, 8e9ad5a | met |
+| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
+| placed slack at SS | WNS of -42 ps or better in every mode | func -57.9 ps, capture -4.7 ps, shift +7,437.6 ps | `runs/012`, 7e299ac | open (func) |
+| clock insertion and skew | 350 ps and 80 ps at every corner | 354.2 ps and 67.4 ps at SS, 252.1 ps and 55.2 ps at FF (placement estimates) | `runs/012`, 7e299ac | open (insertion at SS) |
+| `axi_clk` root delay | mean within 30 ps of `clk` | -16.4 ps (SS), -26.5 ps (FF) | `runs/012` | met |
+| global route | no overflow | 0 on every layer, 26% of resources | `runs/011`, 00e2a48 | met |
+| utilization | 54% at floorplan | 54% at floorplan by construction, 57.8% after the tree | `runs/010`, 00e2a48 | met |
+| die | 3:2 at 54% | 274.59 x 184.41 um | `runs/012`, 7e299ac | set, not yet locked |
+| SLVT share | at most 28% of cells | 7.6% after the tree | `runs/010` | met |
+| scan shift | every chain shifts | 17 chains pass on the netlist after the tree | `make scan-shift` on run 010's database, buffer nets renamed as the tree stage now names them | met before routing |
+| reset | no control output unknown after reset | 0 unknown over 64 cycles on the netlist after the tree | `make reset-xcheck`, `runs/010` database | met before routing |
+| memory BIST on the netlist | passes, and flags a planted fault | both BIST runs pass on the placed netlist | `make netlist-bist` on run 006's database, c3be9cd | met before routing |
+| routing, DRC, LVS, IR, power, hold at FF after routing | sign-off | not reached | | open |
 
 ## Documents
 
@@ -63,11 +68,15 @@ The project needs these tools on the machine, and installs none of them:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, the flow through placement with its checks, the IR feed points against the grid, and `signoff --early` on the placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
-| `make flow-cts` | the trial clock tree on the placed database |
-| `make signoff` | the whole sign-off run (not yet reachable: no routed database) |
+| `make flow-cts`, `flow-groute`, `flow-route`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the final database and the GDS |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF |
+| `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
+| `make signoff` | everything above from a clean checkout, then `signoff run` in full |
 
-CI runs `.ci/run`, which calls `make ci`. Build results go to `build/`.
+CI runs `.ci/run`, which calls `make ci`. Build results go to `build/`. A
+stage reruns when the content of its inputs changes, since a fresh checkout
+gives every file a new date.
