@@ -41,3 +41,7 @@ The tree stage on this database gave 286.8 / 321.5 / 354.2 ps min, mean and
 max at SS with 67.4 ps of skew, and 196.9 / 224.1 / 252.1 ps with 55.2 ps
 at FF. The ``axi_clk`` mean lies 16.4 ps (SS) and 26.5 ps (FF) below that of
 ``clk``.
+After the tree, repair at SS left setup at -84.4 ps with a total of
+-725.9 ps over 22 endpoints, all filter lane sums, and hold at +21.5 ps (SS)
+and +5.3 ps (FF). Against run 010 (the old sum stage and a placement swamped
+by the scan enable bound) the total fell from -14,525.7 ps to -725.9 ps.

@@ -110,10 +110,10 @@ no DRC counts.
      -
      -
    * - :doc:`012-placement-split-sum`
-     - clock tree
-     - -57.9 (placed)
-     - -334.3 (placed)
-     - -6.4 (placed, ideal clocks)
+     - clock tree and repair
+     - -84.4 (placed: -57.9)
+     - -725.9 (placed: -334.3)
+     - +21.5 (SS), +5.3 (FF)
      -
      -
      -
