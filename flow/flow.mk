@@ -118,11 +118,11 @@ $(FLOW_BUILD)/concealer.gds: $(FLOW_BUILD)/09_final.odb $(FLOW_STAMPS)/gds.sha
 		-rd in_def=$(FLOW_BUILD)/09_final.def \
 		-rd in_files="$(STREAM_GDS)" \
 		-rd seal_file="" \
-		-rd out_file=$@.tmp \
+		-rd out_file=$(FLOW_BUILD)/concealer.tmp.gds \
 		-rd tech_file=$(KLAYOUT_LYT) \
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
-	mv $@.tmp $@
+	mv $(FLOW_BUILD)/concealer.tmp.gds $@
 
 flow-synth: $(FLOW_BUILD)/01_synth.v
 flow-scan: $(FLOW_BUILD)/02_scan.odb
