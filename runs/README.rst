@@ -7,8 +7,7 @@ setup uncertainty, in the ``func`` mode, from placement parasitics. Hold
 before the tree is read with ideal clocks. Runs 010 and 011 read the flow
 constraints with the tree built, from placement and global route parasitics,
 and give hold at SS and FF. Figures that rest on the macros' typical-only
-Liberty are estimates. No run has reached detailed routing yet, so there are
-no DRC counts.
+Liberty are estimates. The DRC column counts the router's own markers.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +108,14 @@ no DRC counts.
      - 0
      -
      -
+   * - :doc:`013-detailed-route`
+     - detailed route, GDS (run 011's database)
+     - -135.3 (global route)
+     - -33,219.3 (global route)
+     - +12.2 (SS), -3.3 (FF) (global route)
+     - 0
+     - 0 (router)
+     - 28,192 (cells 21,696)
    * - :doc:`012-placement-split-sum`
      - clock tree and repair
      - -84.4 (placed: -57.9)

@@ -10,11 +10,12 @@ SRAM macros, clocked at 1.188 GHz, with an AXI4-Lite register file at
 the constraints by mode, the implementation flow and the sign-off
 configuration.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The design is **not signed off**. It has been taken through placement, a
-scripted clock tree and global routing; detailed routing, the GDS and the
-whole sign-off run are still open (`signoff/pending`).
+scripted clock tree, global and detailed routing and the GDS, and parts of
+`signoff` pass on that routed database; timing closure and the whole
+sign-off run are still open (`signoff/pending`).
 
 ## Targets and results
 
@@ -40,7 +41,8 @@ from placement parasitics unless the run says otherwise.
 | scan shift | every chain shifts | 17 chains pass on the netlist after the tree | `make scan-shift` on run 010's database, buffer nets renamed as the tree stage now names them | met before routing |
 | reset | no control output unknown after reset | 0 unknown over 64 cycles on the netlist after the tree | `make reset-xcheck`, `runs/010` database | met before routing |
 | memory BIST on the netlist | passes, and flags a planted fault | both BIST runs pass on the placed netlist | `make netlist-bist` on run 006's database, c3be9cd | met before routing |
-| routing, DRC, LVS, IR, power, hold at FF after routing | sign-off | not reached | | open |
+| routing | no violation, open or short | 0 router violations, 0 opens, 0 shorts; placement, macros, grid and LVS pass in `signoff` | `runs/013`, 00e2a48, a database with known setup misses | met on that database |
+| DRC, IR, power, timing after routing | sign-off | not run on a routed database | | open |
 
 ## Documents
 
