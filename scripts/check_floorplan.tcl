@@ -190,11 +190,11 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= [$die xMin] + 1} {
+    if {$x <= [$die xMin] + $dbu} {
         set side west
-    } elseif {$x >= [$die xMax] - 1} {
+    } elseif {$x >= [$die xMax] - $dbu} {
         set side east
-    } elseif {$y <= [$die yMin] + 1} {
+    } elseif {$y <= [$die yMin] + $dbu} {
         set side south
     } else {
         set side north
