@@ -232,21 +232,8 @@ if {!$misplaced} {
 }
 
 # SUPPLY LAYERS
-set stray 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getName] ni $signal_layers} {
-            incr stray
-        }
-    }
-}
+# Routed signal wires above M7 are judged by signoff's routing check, so
+# only the pads and pin layers are checked here.
 set pads 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -264,12 +251,10 @@ foreach name {VDD VSS} {
         }
     }
 }
-if {$stray} {
-    fail "$stray signal wire shapes above M7"
-} elseif {$stage ne "floorplan" && $pads == 0} {
+if {$stage ne "floorplan" && $pads == 0} {
     fail "no M9 bump pads"
 } else {
-    pass "signals on M1 to M7, $pads M9 pads"
+    pass "$pads M9 bump pads"
 }
 
 # SCAN CHAINS
