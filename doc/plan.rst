@@ -366,7 +366,8 @@ VDD bump. Most of the drop is in thin M9 and in M8, so the budget is split:
      - structure
    * - bump to M7
      - 13 mV
-     - 16 um M9 pad under each bump, M8 straps of about 2 um in VDD/VSS
+     - 16 um M9 pad under each bump, drawn as five 1.6 um strips since M9
+       may be at most 2 um wide, M8 straps of about 2 um in VDD/VSS
        pairs at a close pitch
    * - M7 to the rails
      - 3.8 mV

@@ -254,7 +254,7 @@ foreach name {VDD VSS} {
 if {$stage ne "floorplan" && $pads == 0} {
     fail "no M9 bump pads"
 } else {
-    pass "$pads M9 bump pads"
+    pass "$pads M9 pad strips"
 }
 
 # SCAN CHAINS

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BUMP PADS
-# Each bump is taken as nine feed points spread over its M9 pad, since one
+# Each bump feeds nine points spread over each M9 strip of its pad, since one
 # point at the centre would overstate the drop in the thin M9.
 set points {VDD {} VSS {}}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -43,6 +43,6 @@ foreach net {VDD VSS} {
         puts $out "    $point,"
     }
     puts $out "\]"
-    puts "power sources: $net [expr {[llength $list] / 9}] bumps"
+    puts "power sources: $net [expr {[llength $list] / 9}] pad strips"
 }
 close $out

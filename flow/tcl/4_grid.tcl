@@ -39,11 +39,14 @@ pdngen
 # BUMP PADS
 # Bumps stand on a 50 um grid at (25 + 50i, 25 + 50j) from the die's lower
 # left, VDD where i + j is even. Each gets a 16 um M9 pad, joined by V8
-# arrays to the M8 straps of its own net underneath.
+# arrays to the M8 straps of its own net underneath. M9 wires may be at most
+# 2 um wide, so a pad is drawn as five 1.6 um strips on a 3.2 um pitch.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set v8 [$tech findLayer V8]
 set pad_half [expr {round(8.0 * $dbu)}]
+set strip_width [expr {round(1.6 * $dbu)}]
+set strip_pitch [expr {round(3.2 * $dbu)}]
 set cut [expr {round(0.04 * $dbu)}]
 set cut_pitch [expr {round(0.114 * $dbu)}]
 set die [$block getDieArea]
@@ -62,6 +65,7 @@ foreach name {VDD VSS} {
 }
 
 set pads 0
+set vias 0
 for {set i 0} {25 + 50 * $i < [$die xMax] / double($dbu)} {incr i} {
     for {set j 0} {25 + 50 * $j < [$die yMax] / double($dbu)} {incr j} {
         set name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
@@ -76,38 +80,41 @@ for {set i 0} {25 + 50 * $i < [$die xMax] / double($dbu)} {incr i} {
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $y2 STRIPE
         set bterm [odb::dbBTerm_create $net "${name}_bump_${i}_${j}"]
         $bterm setIoType INOUT
         $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
-        $bpin setPlacementStatus FIRM
-        foreach strap [dict get $straps $name] {
-            lassign $strap sx1 sy1 sx2 sy2
-            set ox1 [expr {max($x1, $sx1)}]
-            set oy1 [expr {max($y1, $sy1)}]
-            set ox2 [expr {min($x2, $sx2)}]
-            set oy2 [expr {min($y2, $sy2)}]
-            if {$ox2 - $ox1 < $cut_pitch || $oy2 - $oy1 < $cut_pitch} {
-                continue
+        for {set left $x1} {$left + $strip_width <= $x2} {incr left $strip_pitch} {
+            set right [expr {$left + $strip_width}]
+            odb::dbSBox_create $swire $m9 $left $y1 $right $y2 STRIPE
+            odb::dbBox_create $bpin $m9 $left $y1 $right $y2
+            foreach strap [dict get $straps $name] {
+                lassign $strap sx1 sy1 sx2 sy2
+                set ox1 [expr {max($left, $sx1)}]
+                set oy1 [expr {max($y1, $sy1)}]
+                set ox2 [expr {min($right, $sx2)}]
+                set oy2 [expr {min($y2, $sy2)}]
+                if {$ox2 - $ox1 < $cut_pitch || $oy2 - $oy1 < $cut_pitch} {
+                    continue
+                }
+                set columns [expr {($ox2 - $ox1 - $cut) / $cut_pitch + 1}]
+                set rows [expr {($oy2 - $oy1 - $cut) / $cut_pitch + 1}]
+                set params [odb::dbViaParams]
+                $params setBottomLayer $m8
+                $params setCutLayer $v8
+                $params setTopLayer $m9
+                $params setXCutSize $cut
+                $params setYCutSize $cut
+                $params setXCutSpacing [expr {$cut_pitch - $cut}]
+                $params setYCutSpacing [expr {$cut_pitch - $cut}]
+                $params setNumCutCols $columns
+                $params setNumCutRows $rows
+                set via [odb::dbVia_create $block "pad_via_[incr vias]"]
+                $via setViaParams $params
+                odb::dbSBox_create $swire $via [expr {($ox1 + $ox2) / 2}] [expr {($oy1 + $oy2) / 2}] STRIPE
             }
-            set columns [expr {($ox2 - $ox1 - $cut) / $cut_pitch + 1}]
-            set rows [expr {($oy2 - $oy1 - $cut) / $cut_pitch + 1}]
-            set params [odb::dbViaParams]
-            $params setBottomLayer $m8
-            $params setCutLayer $v8
-            $params setTopLayer $m9
-            $params setXCutSize $cut
-            $params setYCutSize $cut
-            $params setXCutSpacing [expr {$cut_pitch - $cut}]
-            $params setYCutSpacing [expr {$cut_pitch - $cut}]
-            $params setNumCutCols $columns
-            $params setNumCutRows $rows
-            set via [odb::dbVia_create $block "pad_via_${i}_${j}_${sy1}"]
-            $via setViaParams $params
-            odb::dbSBox_create $swire $via [expr {($ox1 + $ox2) / 2}] [expr {($oy1 + $oy2) / 2}] STRIPE
         }
+        $bpin setPlacementStatus FIRM
         incr pads
     }
 }
