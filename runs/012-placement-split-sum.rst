@@ -45,3 +45,11 @@ After the tree, repair at SS left setup at -84.4 ps with a total of
 -725.9 ps over 22 endpoints, all filter lane sums, and hold at +21.5 ps (SS)
 and +5.3 ps (FF). Against run 010 (the old sum stage and a placement swamped
 by the scan enable bound) the total fell from -14,525.7 ps to -725.9 ps.
+
+The global route stage then ran on this database with the constraints read
+with the tree built. Global routing left no overflow (26.4% of resources in
+use). Repair at global route took setup from -102.1 ps over 938 endpoints
+to -95.7 ps with a total of -2,013.1 ps, and added 581 hold buffers, leaving
+hold at +22.2 ps (SS) and +9.7 ps (FF). The setup repair gives up on the
+filter lane sums (``RSZ-0062``), so the carry-propagate add must get faster
+before detailed routing is worth running on this RTL.

@@ -53,11 +53,16 @@ this build.
      - pass, 7 of 7
      - the macros are black boxes taken as their LEF pins
    * - drc
-     - see below
-     -
+     - fail, 3 of 4
+     - one rule, M9.W.5, at 13 bump pads; 258 rules ran on 107 of 532
+       windows, and the GDS equals the database
 
 Faults found on the way
 -----------------------
+
+- The DRC deck found one rule broken, M9.W.5 (``Max. width of M9 :
+  2000nm``), at the 16 um bump pads. The pads are now five 1.6 um strips on
+  a 3.2 um pitch (commit 48023a8). That grid has not yet been through DRC.
 
 - The detailed route stage stopped at once twice, on parasitic settings
   that need Liberty units (ORD-0013) and on ``-bottom_routing_layer``

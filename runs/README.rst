@@ -109,7 +109,7 @@ Liberty are estimates. The DRC column counts the router's own markers.
      -
      -
    * - :doc:`013-detailed-route`
-     - detailed route, GDS (run 011's database)
+     - detailed route, GDS, DRC and LVS (run 011's database)
      - -135.3 (global route)
      - -33,219.3 (global route)
      - +12.2 (SS), -3.3 (FF) (global route)
@@ -117,11 +117,11 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0 (router)
      - 28,192 (cells 21,696)
    * - :doc:`012-placement-split-sum`
-     - clock tree and repair
-     - -84.4 (placed: -57.9)
-     - -725.9 (placed: -334.3)
-     - +21.5 (SS), +5.3 (FF)
-     -
+     - global route and repair
+     - -95.7 (tree: -84.4, placed: -57.9)
+     - -2,013.1 (tree: -725.9)
+     - +22.2 (SS), +9.7 (FF)
+     - 0
      -
      -
 

@@ -34,7 +34,7 @@ from placement parasitics unless the run says otherwise.
 | placed slack at SS | WNS of -42 ps or better in every mode | func -57.9 ps, capture -4.7 ps, shift +7,437.6 ps | `runs/012`, 7e299ac | open (func) |
 | clock insertion and skew | 350 ps and 80 ps at every corner | 354.2 ps and 67.4 ps at SS, 252.1 ps and 55.2 ps at FF (placement estimates) | `runs/012`, 7e299ac | open (insertion at SS) |
 | `axi_clk` root delay | mean within 30 ps of `clk` | -16.4 ps (SS), -26.5 ps (FF) | `runs/012` | met |
-| global route | no overflow | 0 on every layer, 26% of resources | `runs/011`, 00e2a48 | met |
+| global route | no overflow | 0 on every layer, 26.4% of resources; setup -95.7 ps at SS after repair, hold +22.2 ps (SS) and +9.7 ps (FF) | `runs/012`, 7e299ac | overflow met, setup open |
 | utilization | 54% at floorplan | 54% at floorplan by construction, 57.8% after the tree | `runs/010`, 00e2a48 | met |
 | die | 3:2 at 54% | 274.59 x 184.41 um | `runs/012`, 7e299ac | set, not yet locked |
 | SLVT share | at most 28% of cells | 7.6% after the tree | `runs/010` | met |
@@ -42,7 +42,8 @@ from placement parasitics unless the run says otherwise.
 | reset | no control output unknown after reset | 0 unknown over 64 cycles on the netlist after the tree | `make reset-xcheck`, `runs/010` database | met before routing |
 | memory BIST on the netlist | passes, and flags a planted fault | both BIST runs pass on the placed netlist | `make netlist-bist` on run 006's database, c3be9cd | met before routing |
 | routing | no violation, open or short | 0 router violations, 0 opens, 0 shorts; placement, macros, grid and LVS pass in `signoff` | `runs/013`, 00e2a48, a database with known setup misses | met on that database |
-| DRC, IR, power, timing after routing | sign-off | not run on a routed database | | open |
+| DRC | no marker beyond a stock block's | one rule, M9.W.5 (M9 at most 2 um wide), at 13 bump pads; the pads are now 1.6 um strips, not yet checked | `runs/013`, 00e2a48 | open |
+| IR, power, timing after routing | sign-off | not run on a routed database | | open |
 
 ## Documents
 
