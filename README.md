@@ -80,6 +80,8 @@ The project needs these tools on the machine, and installs none of them:
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full |
 
-CI runs `.ci/run`, which calls `make ci`. Build results go to `build/`. A
+CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
+took 66 minutes at fdde0d3, most of it synthesis and placement. Build
+results go to `build/`. A
 stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
