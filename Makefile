@@ -46,6 +46,17 @@ signoff: flow-gds
 	status=0; $(MAKE) -k own-checks || status=1; $(SIGNOFF) || status=1; exit $$status
 
 # CI
-# Function first, then the flow through placement, its own checks and the
-# early sign-off of the placed database.
-ci: model-test vectors-check bench mutants flow-ci
+# Two branches side by side: function (model, vectors, bench, mutants), and
+# the flow through a quick placement in a build folder of its own, with its
+# checks and the early sign-off of the placed database. The quick placement
+# (flow/tcl/5_place.tcl) is neither timing- nor routability-driven and skips
+# repair; `make flow-place` runs the full one.
+ci:
+	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
+
+.PHONY: ci-function ci-flow
+ci-function:
+	$(MAKE) model-test vectors-check bench mutants
+
+ci-flow:
+	$(MAKE) flow-ci FLOW_BUILD=build/flow_ci PLACE_EFFORT=quick

@@ -22,3 +22,5 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 841.75
 export CLOCK_GATE_MIN_FLOPS = 8
+# Modules that ABC maps apart from the rest (flow/synth.tcl, SEPARATE MAPPING).
+export SYNTH_SEPARATE_MODULES = filter_lane*

@@ -19,7 +19,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = build/flow/orfs/results/asap7/concealer/lanes$(LANES)
 ORFS_REPORTS = build/flow/orfs/reports/asap7/concealer/lanes$(LANES)
 
-OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+# Placement effort: full, or quick for CI (flow/tcl/5_place.tcl).
+PLACE_EFFORT ?= full
+
+OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) PLACE_EFFORT=$(PLACE_EFFORT) \
 	openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Each stage keeps its log, and a failing tool fails the stage.
@@ -28,7 +31,7 @@ define stage
 	set -o pipefail; $(OPENROAD) $(1) 2>&1 | tee $(FLOW_LOGS)/$(notdir $(basename $(1))).log
 endef
 
-.PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-place flow-cts flow-groute flow-route flow-final flow-gds flow-views \
+.PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
 	flow-timing flow-check flow-early flow-ci flow-cells flow-image power-sources power-sources-check
 
 # CONTENT STAMPS
@@ -43,7 +46,7 @@ FLOW_SDC = flow/concealer.sdc flow/concealer_flow.sdc
 define stamp_rule
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ echo "LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE)"; sha256sum $(sort $(2)); } > $$@.new
+	@{ echo "LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE)$(3)"; sha256sum $(sort $(2)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
@@ -51,10 +54,11 @@ $(eval $(call stamp_rule,01_synth,$(wildcard rtl/*.sv) flow/config.mk flow/synth
 $(eval $(call stamp_rule,02_scan,flow/tcl/libraries.tcl flow/tcl/2_scan.tcl))
 $(eval $(call stamp_rule,03_floorplan,$(COMMON_TCL) flow/tcl/3_floorplan.tcl flow/settings.tcl $(FUNC_SDC)))
 $(eval $(call stamp_rule,04_grid,$(COMMON_TCL) flow/tcl/4_grid.tcl))
-$(eval $(call stamp_rule,05_place,$(COMMON_TCL) flow/tcl/5_place.tcl flow/settings.tcl $(FLOW_SDC)))
+$(eval $(call stamp_rule,05_place,$(COMMON_TCL) flow/tcl/5_place.tcl flow/settings.tcl $(FLOW_SDC), PLACE_EFFORT=$(PLACE_EFFORT)))
 $(eval $(call stamp_rule,06_cts,$(COMMON_TCL) $(wildcard flow/tcl/6_cts*.tcl flow/tcl/cts_*.tcl) flow/tcl/corners.tcl scripts/report_clock_tree.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC)))
 $(eval $(call stamp_rule,07_groute,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/7_groute.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,08_route,flow/tcl/8_droute.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,08_eco,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/8_eco.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,09_final,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/9_finish.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,gds,flow/flow.mk))
 $(eval $(call stamp_rule,views,flow/tcl/10_views.tcl $(FUNC_SDC)))
@@ -94,7 +98,10 @@ $(FLOW_BUILD)/07_groute.odb: $(FLOW_BUILD)/06_cts.odb $(FLOW_STAMPS)/07_groute.s
 $(FLOW_BUILD)/08_route.odb: $(FLOW_BUILD)/07_groute.odb $(FLOW_STAMPS)/08_route.sha
 	$(call stage,flow/tcl/8_droute.tcl)
 
-$(FLOW_BUILD)/09_final.odb: $(FLOW_BUILD)/08_route.odb $(FLOW_STAMPS)/09_final.sha
+$(FLOW_BUILD)/08_eco.odb: $(FLOW_BUILD)/08_route.odb $(FLOW_STAMPS)/08_eco.sha
+	$(call stage,flow/tcl/8_eco.tcl)
+
+$(FLOW_BUILD)/09_final.odb: $(FLOW_BUILD)/08_eco.odb $(FLOW_STAMPS)/09_final.sha
 	$(call stage,flow/tcl/9_finish.tcl)
 
 # GDS
@@ -132,6 +139,7 @@ flow-place: $(FLOW_BUILD)/05_place.odb
 flow-cts: $(FLOW_BUILD)/06_cts.odb
 flow-groute: $(FLOW_BUILD)/07_groute.odb
 flow-route: $(FLOW_BUILD)/08_route.odb
+flow-eco: $(FLOW_BUILD)/08_eco.odb
 flow-final: $(FLOW_BUILD)/09_final.odb
 flow-gds: $(FLOW_BUILD)/concealer.gds
 

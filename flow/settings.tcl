@@ -23,3 +23,7 @@ set supply_only_layers {M8 M9}
 # Hold is repaired to 10 ps past zero at both corners, for the difference
 # between the flow's parasitics and the extracted ones.
 set hold_margin 10
+
+# The ECO on the routed database repairs hold to this margin, in ps, on
+# extracted parasitics.
+set eco_hold_margin 8

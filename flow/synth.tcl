@@ -2,6 +2,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# SEPARATE MAPPING
+# ABC maps a module for its best delay and then recovers area on every path
+# up to that module's longest one. In the flat design the longest path was in
+# a matcher, and the filter lanes' carry-propagate adds were relaxed into a
+# ripple of about 20 AND-OR gates, which missed setup after placement. Each
+# filter lane is therefore kept as a module of its own through mapping, so
+# that its own paths set its delay, and flattened after.
+setattr -mod -set keep_hierarchy 1 $::env(SYNTH_SEPARATE_MODULES)
+
 # COARSE
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
@@ -31,6 +40,9 @@ setundef -zero
 
 # GATES
 log_cmd abc {*}$abc_args
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
 splitnets
 opt_clean -purge
 hilomap -singleton \

@@ -2,22 +2,19 @@ read_db $::env(CHECK_DB)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # CORNERS
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow typical fast
-foreach {corner tag} {slow SS typical TT fast FF} {
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*]
-        }
-    }
-    foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_64x28} {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-    }
-}
+set flow_corners {slow SS typical TT fast FF}
+source flow/tcl/corners.tcl
 
 # PARASITICS
+# OpenRCX keeps what it extracts to itself: the timer sees it only through
+# SPEF, read once for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $::env(FLOW_BUILD) clock_tree_routed.spef]
+write_spef $spef
+foreach corner [dict keys $flow_corners] {
+    read_spef -corner $corner $spef
+}
 
 # TREE
 set ::clock_tree_built 1

@@ -1,10 +1,14 @@
 include = ["signoff/concealer.limits.toml", "signoff/concealer.power.toml"]
 design = "design.json"
 
+# The flow's build folder; another build is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/01_synth.v"
-odb = "build/flow/09_final.odb"
-gds = "build/flow/concealer.gds"
+synth = "$flow/01_synth.v"
+odb = "$flow/09_final.odb"
+gds = "$flow/concealer.gds"
 
 # MACROS
 [[macro]]
@@ -51,3 +55,24 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["capture", "shift"]
 reason = "test_mode forces both synchronized resets inactive, so the reset pins reach no scan flop"
+
+# UNUSED PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[60]", "desc_data[61]"]
+reason = "descriptor bits 61:60 are reserved, sent as 0 and ignored (interface specification, descriptor bit map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are whole 32-bit words: the byte offset within a word and the write strobes are ignored (interface specification, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field lies above bit 15, so write data bits 31:16 are ignored (interface specification, register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface specification, registers)"

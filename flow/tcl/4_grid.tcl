@@ -19,7 +19,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The M7 pairs are centred in the core, so that the last pair lies over the
+# macro column at the east edge and the M8 straps, which end at the last M7
+# strap they meet, cross it (run 014 had neither there).
+set m7_pitch 10.8
+set m7_span [expr {2 * 0.544 + 0.544}]
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+set m7_offset [expr {floor(100 * fmod($core_width - $m7_span, $m7_pitch) / 2) / 100}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -76,7 +83,10 @@ for {set i 0} {25 + 50 * $i < [$die xMax] / double($dbu)} {incr i} {
         set y1 [expr {max($y - $pad_half, [$core yMin])}]
         set x2 [expr {min($x + $pad_half, [$core xMax])}]
         set y2 [expr {min($y + $pad_half, [$core yMax])}]
-        if {$x2 - $x1 < $pad_half || $y2 - $y1 < $pad_half} {
+        # A bump near the die's edge gets its pad cut back to the core, as
+        # long as one strip fits. The east column of bumps stands 1.9 um from
+        # the edge, and without it the east macros dropped 51 mV (run 014).
+        if {$x2 - $x1 < $strip_pitch || $y2 - $y1 < $strip_pitch} {
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]

@@ -10,7 +10,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# The quick effort, for CI, places without timing and routability driving
+# and skips the repair below; the database then serves the floorplan, scan
+# and constraint checks, not timing.
+set quick [expr {$::env(PLACE_EFFORT) eq "quick"}]
+if {$quick} {
+    global_placement -density 0.62 -pad_left 1 -pad_right 1
+} else {
+    global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole design, which then
+# drove up to 225 pins with a slew of 15 ns at sign-off (run 014). Each load
+# gets a tie cell of its own beside it.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 0.5 $port
+}
 
 # SCAN CHAINS
 # Chains never mix clocks: 16 on clk and chain 16 on axi_clk. Flops are
@@ -75,14 +91,22 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 stitch $core_chains $register_flops
 puts "place: [llength $core_flops] flops in 16 chains of up to $length on clk, [llength $register_flops] on axi_clk"
 
+# PORT BUFFERS
+# Every port meets one buffer before any logic (run 014 found 75 that did not).
+buffer_ports -inputs -outputs
+
 # REPAIR
-estimate_parasitics -placement
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_passes 10
-detailed_placement
-optimize_mirroring
+if {$quick} {
+    detailed_placement
+} else {
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 0 -max_passes 10
+    detailed_placement
+    optimize_mirroring
+}
 
 # CHECKS
 check_placement -verbose

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/08_route.odb
+read_db $::env(FLOW_BUILD)/08_eco.odb
 source flow/tcl/corners.tcl
 source flow/tcl/constraints.tcl
 source flow/tcl/supplies.tcl

@@ -1,0 +1,126 @@
+read_db $::env(FLOW_BUILD)/08_route.odb
+source flow/tcl/corners.tcl
+source flow/tcl/estimates.tcl
+source flow/tcl/constraints.tcl
+source flow/tcl/supplies.tcl
+set ::clock_tree_built 1
+read_constraints flow/concealer_flow.sdc
+source $::env(FLOW_SETTINGS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed wires with the kit's rules, as for sign-off.
+# OpenRCX keeps what it extracts to itself: the timer sees it only through
+# SPEF, read once for each corner.
+define_process_corner -ext_model_index 0 X
+proc extract_and_annotate {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set spef $::flow_build/08_eco.spef
+    write_spef $spef
+    foreach corner [dict keys $::flow_corners] {
+        read_spef -corner $corner $spef
+    }
+}
+extract_and_annotate
+
+proc report_slack {tag} {
+    set worst {}
+    foreach corner [sta::scenes] {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "eco: %s %s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $tag $corner \
+            $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            $hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+        dict set worst $corner [list $setup $hold]
+    }
+    return $worst
+}
+
+# Instance name -> "master x y", to find what the repair touched.
+proc instance_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+    return $states
+}
+
+# ECO
+# Setup and hold are repaired on the extracted parasitics, hold with a
+# margin of eco_hold_margin at both corners. New and changed cells are
+# legalized with the others locked, and only the nets of those cells are
+# routed again.
+set before [report_slack before]
+set needed 0
+dict for {corner values} $before {
+    lassign $values setup hold
+    if {$setup < 0 || $hold < $eco_hold_margin} {
+        set needed 1
+    }
+}
+
+if {$needed} {
+    remove_fillers
+    set old [instance_states]
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_timing -hold -hold_margin $eco_hold_margin
+    foreach inst [$block getInsts] {
+        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set nets {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old $name] && [dict get $old $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $flow_build/08_eco_congestion.rpt
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set report [open $flow_build/08_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    if {$markers} {
+        error "the ECO's detailed route left $markers violations"
+    }
+    filler_placement {DECAP* FILLER*}
+    global_connect
+    check_placement -verbose
+    check_supply_pins
+    if {![design_is_routed]} {
+        error "the ECO left unrouted nets"
+    }
+    extract_and_annotate
+    report_slack after
+} else {
+    puts "eco: no repair needed"
+}
+
+write_db $flow_build/08_eco.odb
