@@ -56,7 +56,7 @@ ci:
 
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) model-test vectors-check bench mutants
+	$(MAKE) -j 1 model-test vectors-check bench mutants
 
 ci-flow:
-	$(MAKE) flow-ci FLOW_BUILD=build/flow_ci PLACE_EFFORT=quick
+	$(MAKE) -j 1 flow-ci FLOW_BUILD=build/flow_ci PLACE_EFFORT=quick
