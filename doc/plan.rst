@@ -257,6 +257,12 @@ LVT first, at the slow corner) gave far more:
      - ``make flow-synth LANES=7``, RTL of the same units with the
        engine's timing edits
 
+   * - 7
+     - 136,110
+     - 25,058
+     - ``make flow-synth``, RTL of commit 7e299ac, each filter lane mapped
+       by ABC as a module of its own (``runs/014``)
+
 Both are far from 50,000. Seven lanes is the nearer one and still meets
 the rate (see the README), so LANES is 7. About 20,300 of the cells are
 flip-flops: the vertical windows, the lane pipelines and the stream and
@@ -297,7 +303,7 @@ The tree is built by script, because the tree builder grew a deep subtree
 below each of the 183 clock gates and reached 739 ps. Every clock gate is
 cloned, one clone per cluster of about 12 flops, so that every flop sits
 behind one leaf driver and the tree above is balanced over alike drivers.
-The die is 275 x 185 um, not the 200 x 133 um that the first estimate of
+The die is 277 x 186 um, not the 200 x 133 um that the first estimate of
 300 ps assumed, and the farthest flops are about 440 um of wire from the
 pin. Two choices follow from the measurements:
 
@@ -381,6 +387,16 @@ In the IR run each bump feeds its pad at points spread over the pad. M8
 and M9 carry power only, and signals use M1 to M7. The bank buses run on
 M4 and M6 between the M5 and M7 straps.
 
+Two details of the drawn grid follow from the first whole sign-off run
+(``runs/014``), which dropped 51 mV over the east macro column:
+
+- The M7 pairs are centred in the core, so that the last pair lies over
+  the accumulator column at the east edge. The M8 straps end at the last
+  M7 strap they meet, so they then cross that column too.
+- A bump whose 16 um pad does not fit the core gets its pad cut back to
+  the core, as long as one 1.6 um strip fits. The east column of bumps,
+  1.9 um from the die's edge, is fed that way: 24 pads in all.
+
 Test
 ----
 
@@ -409,3 +425,19 @@ Timing rules
   SLVT stays at or below 28% of cells.
 - Placed slack at SS with scan, clock gates, 5% OCV and 25 ps uncertainty
   must be within 5% of the period (-42 ps) before routing.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7e299ac (the last change to ``rtl/``; the
+bench and model have changed since, the RTL has not). The first full pass
+(``runs/015``) called for no RTL change: after the separate mapping of the
+filter lanes, setup closes in the flow, and the misses it left are in the
+flow, the grid or open sign-off items (signoff/pending).
+
+The die outline is locked with it: 276.86 x 186.03 um, 51,504 um2, with
+the core at 272.54 x 181.71 um inside a 2.16 um margin. It stands in
+signoff/concealer.toml as a goal on ``die_area_um2``.
+
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.

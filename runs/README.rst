@@ -124,6 +124,15 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      -
      -
+   * - :doc:`014-rehearsal-and-lanes-apart`
+     - whole sign-off on run 012's routed database; placement of the new
+       synthesis
+     - -76.0 (sign-off, old synthesis); +2.0 (placed, new)
+     - -953.9 (sign-off); 0 (placed)
+     - -5.2 (FF, sign-off)
+     - 0
+     - 0 (router), M9.W.5 at 14 pads (deck)
+     - 21,975 cells (sign-off)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out:

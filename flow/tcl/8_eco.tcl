@@ -50,9 +50,14 @@ proc instance_states {} {
 
 # ECO
 # Setup and hold are repaired on the extracted parasitics, hold with a
-# margin of eco_hold_margin at both corners. New and changed cells are
-# legalized with the others locked, and only the nets of those cells are
-# routed again.
+# margin of eco_hold_margin at both corners, inside an incremental global
+# route (outside one, the first cell swap crashed the global router's
+# callback, run 015). Setup is repaired by sizing and Vt swaps only:
+# rebuffering needs the global route of each net, which a routed database
+# does not give back (RSZ-0074, run 014). New and changed cells are legalized
+# with the others locked. The incremental detailed route crashed after
+# breaking 7,923 nets (run 015), so every signal wire is destroyed and the
+# detailed route runs again on the updated global route.
 set before [report_slack before]
 set needed 0
 dict for {corner values} $before {
@@ -66,42 +71,47 @@ if {$needed} {
     remove_fillers
     set old [instance_states]
     global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_timing -setup -repair_tns 100 -max_passes 10 \
+        -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $old $name] && [dict get $old $name] eq "[[$inst getMaster] getName] [$inst getLocation]" \
+                && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    set nets {}
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $old $name] && [dict get $old $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
+        if {![dict exists $old $name] || [dict get $old $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
+            incr changed
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    set removed 0
+    foreach name [dict keys $old] {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
         }
     }
-    puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
+    puts "eco: $changed cells new or changed, $removed removed"
+    report_slack repaired
     global_route -end_incremental -congestion_report_file $flow_build/08_eco_congestion.rpt
+
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    filler_placement {DECAP* FILLER*}
+    global_connect
+    check_placement -verbose
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
     set report [open $flow_build/08_eco_drc.rpt]
@@ -110,9 +120,6 @@ if {$needed} {
     if {$markers} {
         error "the ECO's detailed route left $markers violations"
     }
-    filler_placement {DECAP* FILLER*}
-    global_connect
-    check_placement -verbose
     check_supply_pins
     if {![design_is_routed]} {
         error "the ECO left unrouted nets"

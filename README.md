@@ -27,16 +27,16 @@ from placement parasitics unless the run says otherwise.
 |---|---|---|---|---|
 | block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run, 7e299ac | met |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 (sign-off ceiling 150,000) | 133,938 at 7 lanes | `runs/012`, 7e299ac | planned size missed, ceiling met |
+| cells | about 50,000 (sign-off ceiling 150,000) | 136,110 at 7 lanes, each filter lane mapped apart | `runs/014`, 7e299ac | planned size missed, ceiling met |
 | testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `make bench`, 8e9ad5a | met |
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
-| placed slack at SS | WNS of -42 ps or better in every mode | func -57.9 ps, capture -4.7 ps, shift +7,437.6 ps | `runs/012`, 7e299ac | open (func) |
+| placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
 | clock insertion and skew | 350 ps and 80 ps at every corner | 354.2 ps and 67.4 ps at SS, 252.1 ps and 55.2 ps at FF (placement estimates) | `runs/012`, 7e299ac | open (insertion at SS) |
 | `axi_clk` root delay | mean within 30 ps of `clk` | -16.4 ps (SS), -26.5 ps (FF) | `runs/012` | met |
 | global route | no overflow | 0 on every layer, 26.4% of resources; setup -95.7 ps at SS after repair, hold +22.2 ps (SS) and +9.7 ps (FF) | `runs/012`, 7e299ac | overflow met, setup open |
 | utilization | 54% at floorplan | 54% at floorplan by construction, 57.8% after the tree | `runs/010`, 00e2a48 | met |
-| die | 3:2 at 54% | 274.59 x 184.41 um | `runs/012`, 7e299ac | set, not yet locked |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um) | `runs/014`, 7e299ac | set, not yet locked |
 | SLVT share | at most 28% of cells | 7.6% after the tree | `runs/010` | met |
 | scan shift | every chain shifts | 17 chains pass on the netlist after the tree | `make scan-shift` on run 010's database, buffer nets renamed as the tree stage now names them | met before routing |
 | reset | no control output unknown after reset | 0 unknown over 64 cycles on the netlist after the tree | `make reset-xcheck`, `runs/010` database | met before routing |
@@ -71,7 +71,7 @@ The project needs these tools on the machine, and installs none of them:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, the flow through placement with its checks, the IR feed points against the grid, and `signoff --early` on the placed database |
+| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
@@ -81,7 +81,10 @@ The project needs these tools on the machine, and installs none of them:
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-took 66 minutes at fdde0d3, most of it synthesis and placement. Build
+with an empty HOME took 18 min 13 s at 8d3adcd, while other flow runs
+shared the machine: the function branch (model, vectors, bench, mutants)
+and the flow branch (synthesis, then the quick placement and its checks)
+run side by side. Build
 results go to `build/`. A
 stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
