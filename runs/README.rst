@@ -133,8 +133,17 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router), M9.W.5 at 14 pads (deck)
      - 21,975 cells (sign-off)
+   * - :doc:`015-first-full-pass`
+     - GDS, ECO, whole sign-off run
+     - -8.2 (sign-off, SS)
+     - -15.2 (sign-off)
+     - met in every mode and corner (sign-off)
+     - 0
+     - 0 (router); deck: M2.S.6, M3.S.6, V1.M2.EN.2, V1.S.3 after the ECO
+     - 21,913 cells, 57.4% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
-macros). The placed layout of run 012, with the supply straps left out:
+macros). The placed layout of run 012, with the supply straps left out (the routed
+layout of run 015 is ``routed.png``):
 
 .. image:: placed.png

@@ -12,10 +12,11 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been taken through placement, a
-scripted clock tree, global and detailed routing and the GDS, and parts of
-`signoff` pass on that routed database; timing closure and the whole
-sign-off run are still open (`signoff/pending`).
+The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
+freeze) and the die outline locked at 276.86 x 186.03 um. The first full
+pass on this RTL (`runs/015`) went through placement, the scripted clock
+tree, global and detailed routing, a scripted ECO and the GDS, and a whole
+`signoff` run judged it; what failed stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,18 +33,20 @@ from placement parasitics unless the run says otherwise.
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
-| clock insertion and skew | 350 ps and 80 ps at every corner | 354.2 ps and 67.4 ps at SS, 252.1 ps and 55.2 ps at FF (placement estimates) | `runs/012`, 7e299ac | open (insertion at SS) |
-| `axi_clk` root delay | mean within 30 ps of `clk` | -16.4 ps (SS), -26.5 ps (FF) | `runs/012` | met |
-| global route | no overflow | 0 on every layer, 26.4% of resources; setup -95.7 ps at SS after repair, hold +22.2 ps (SS) and +9.7 ps (FF) | `runs/012`, 7e299ac | overflow met, setup open |
-| utilization | 54% at floorplan | 54% at floorplan by construction, 57.8% after the tree | `runs/010`, 00e2a48 | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 319.1 ps and 58.0 ps at SS, 258.5 and 50.3 at TT, 228.4 and 47.8 at FF (with the 5% late derate 335.1 and 60.9 at SS) | `runs/015`, `make own-checks` | met |
+| `axi_clk` root delay | mean within 30 ps of `clk` | -5.0 ps (SS), -10.7 (TT), -15.0 (FF), routed | `runs/015` | met |
+| global route | no overflow | 0 on every layer, 25.5% of resources; setup -1.4 ps at SS after repair, hold +20.2 ps (SS) and +10.0 ps (FF) | `runs/015`, 7e299ac | met |
+| utilization | 54% at floorplan | 54% at floorplan by construction, 57.4% routed | `runs/015`, `make own-checks` | met |
 | die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um) | `runs/014`, 7e299ac | set, not yet locked |
-| SLVT share | at most 28% of cells | 7.6% after the tree | `runs/010` | met |
-| scan shift | every chain shifts | 17 chains pass on the netlist after the tree | `make scan-shift` on run 010's database, buffer nets renamed as the tree stage now names them | met before routing |
-| reset | no control output unknown after reset | 0 unknown over 64 cycles on the netlist after the tree | `make reset-xcheck`, `runs/010` database | met before routing |
-| memory BIST on the netlist | passes, and flags a planted fault | both BIST runs pass on the placed netlist | `make netlist-bist` on run 006's database, c3be9cd | met before routing |
-| routing | no violation, open or short | 0 router violations, 0 opens, 0 shorts; placement, macros, grid and LVS pass in `signoff` | `runs/013`, 00e2a48, a database with known setup misses | met on that database |
-| DRC | no marker beyond a stock block's | one rule, M9.W.5 (M9 at most 2 um wide), at 13 bump pads; the pads are now 1.6 um strips, not yet checked | `runs/013`, 00e2a48 | open |
-| IR, power, timing after routing | sign-off | not run on a routed database | | open |
+| SLVT share | at most 28% of cells | 16.2% of 143,850 cells, routed | `runs/015`, `make own-checks` | met |
+| scan shift | every chain shifts | 17 chains, 1,375 shifts, pass on the routed netlist | `runs/015`, `make own-checks` | met |
+| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/015`, `make own-checks` | met |
+| routing | no violation, open or short | 0 router violations in both detailed routes of run 015; `signoff` routing: see below | `runs/015` | see sign-off |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | after the ECO's second route: 23 database wires missing from the GDS, M2.S.6 318, M3.S.6 1,813, V1.M2.EN.2 30,129, V1.S.3 11; no M9.W.5 at the strip pads. LVS of the route before the ECO passes 7 of 7 | `runs/015` | open |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup -8.2 ps at SS in func and capture, 5 endpoints (TNS -15.2 ps); hold met everywhere; shift met | `runs/015`, `signoff` | open |
+| electrical | Liberty's and the SDC's slew and load limits | slew up to 0.349 ns (SS) and 0.360 ns (FF) against 0.32 ns at 140 to 188 pins; port buffers and tie cells now pass | `runs/015`, `signoff` | open |
+| power and IR | static drop within 2.4% at the workload's power | 123 mW (TT, workload); drop 4.04% VDD, 4.48% VSS | `runs/015`, `signoff` | open (IR) |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/015`, `make own-checks` | met |
 
 ## Documents
 
