@@ -93,5 +93,9 @@ writing are in the README and signoff/pending):
   inputs differ from the RTL, as in run 014; cause not found.
 
 ``--only drc,lvs`` on the route before the ECO (``08_route.odb`` through
-the finish stage and the GDS, in a folder of its own): LVS passes 7 of 7,
-so the ECO's second detailed route made the missing wires.
+the finish stage and the GDS, in a folder of its own): LVS passes 7 of 7
+and DRC 3 of 3, so the first detailed route is clean and the ECO's second
+route made both the missing wires and the markers. That database carries
+-21.2 ps of setup at SS and -1.1 ps of hold at FF (the ECO's extraction).
+The next step is an ECO that reroutes only what it touched without the
+crash, or a second route that streams clean.

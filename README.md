@@ -42,7 +42,7 @@ from placement parasitics unless the run says otherwise.
 | scan shift | every chain shifts | 17 chains, 1,375 shifts, pass on the routed netlist | `runs/015`, `make own-checks` | met |
 | reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/015`, `make own-checks` | met |
 | routing | no violation, open or short | 0 router violations in both detailed routes of run 015; `signoff` routing: see below | `runs/015` | see sign-off |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | after the ECO's second route: 23 database wires missing from the GDS, M2.S.6 318, M3.S.6 1,813, V1.M2.EN.2 30,129, V1.S.3 11; no M9.W.5 at the strip pads. LVS of the route before the ECO passes 7 of 7 | `runs/015` | open |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | after the ECO's second route: 23 database wires missing from the GDS, M2.S.6 318, M3.S.6 1,813, V1.M2.EN.2 30,129, V1.S.3 11; no M9.W.5 at the strip pads. the route before the ECO passes DRC 3 of 3 and LVS 7 of 7, with -21.2 ps setup and -1.1 ps hold | `runs/015` | open |
 | timing after routing | no negative slack in any mode at SS, TT, FF | setup -8.2 ps at SS in func and capture, 5 endpoints (TNS -15.2 ps); hold met everywhere; shift met | `runs/015`, `signoff` | open |
 | electrical | Liberty's and the SDC's slew and load limits | slew up to 0.349 ns (SS) and 0.360 ns (FF) against 0.32 ns at 140 to 188 pins; port buffers and tie cells now pass | `runs/015`, `signoff` | open |
 | power and IR | static drop within 2.4% at the workload's power | 123 mW (TT, workload); drop 4.04% VDD, 4.48% VSS | `runs/015`, `signoff` | open (IR) |
