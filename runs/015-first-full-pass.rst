@@ -70,12 +70,16 @@ Sign-off
 --------
 
 ``signoff run signoff/concealer.toml -j 12 --record`` on ``09_final.odb``
-(results as printed; the lines of checks still running at the time of
-writing are in the README and signoff/pending):
+ended ``SIGNOFF FAIL concealer (not signed off): 21 passed; failed: rtl,
+routing, ir, drc, lvs, slack, electrical`` after 63 minutes, and wrote
+runs/signoff.csv (17 figures):
 
 - pass: lock, size, structure (the listed port bits), design, bench (16
   of 16), coverage, equiv, gatesim (24 of 24), mutants, placement, grid,
-  crossings, macros, parasitics, corners.
+  crossings, macros, parasitics, corners, power, exceptions, constrained,
+  clocks, sdc, goals (the die outline).
+- routing: corner-spacing markers on M2 (1,210), M3 (8,210), M4 (1,539)
+  and more, after the ECO's second detailed route.
 - slack: setup -8.2 ps at SS in ``func`` and ``capture``, 5 of 44,490
   endpoints, -15.2 ps in all, ``matcher0.index_1[0]`` to
   ``matcher0.right_ring_2[9]``; hold passes in every mode and corner.
