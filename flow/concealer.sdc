@@ -52,6 +52,9 @@ if {$concealer_mode eq "flow"} {
     # so that no hold buffers go into those fanout trees.
     set_max_delay 8000 -from [get_ports {test_mode scan_en}]
     set_false_path -hold -from [get_ports {test_mode scan_en}]
+    # Repair splits wide nets, since the select registers of the matcher
+    # fanned out to over 200 loads behind three buffers (run 015).
+    set_max_fanout 32 [current_design]
 }
 
 # DRIVERS AND LOADS

@@ -20,6 +20,14 @@ set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_only_layers {M8 M9}
 
 # REPAIR
+# Slew and capacitance are repaired with margins, in percent, and setup from
+# the tree on to a margin in ps, because the extracted wires of the long
+# select nets came out slower than their estimates (run 015: slew up to
+# 0.349 ns against 0.32 ns, and setup 20 ps worse than at global route).
+set slew_margin 20
+set cap_margin 10
+set setup_margin 10
+
 # Hold is repaired to 10 ps past zero at both corners, for the difference
 # between the flow's parasitics and the extracted ones.
 set hold_margin 10

@@ -100,7 +100,7 @@ if {$quick} {
     detailed_placement
 } else {
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -repair_tns 0 -max_passes 10

@@ -375,8 +375,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,13 +19,13 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_build/07_co
 
 # REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/07_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
