@@ -58,6 +58,7 @@ $(eval $(call stamp_rule,05_place,$(COMMON_TCL) flow/tcl/5_place.tcl flow/settin
 $(eval $(call stamp_rule,06_cts,$(COMMON_TCL) $(wildcard flow/tcl/6_cts*.tcl flow/tcl/cts_*.tcl) flow/tcl/corners.tcl scripts/report_clock_tree.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC)))
 $(eval $(call stamp_rule,07_groute,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/7_groute.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,08_route,flow/tcl/8_droute.tcl flow/settings.tcl))
+$(eval $(call stamp_rule,08_extract,flow/tcl/8_extract.tcl))
 $(eval $(call stamp_rule,08_eco,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/8_eco.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,09_final,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/9_finish.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,gds,flow/flow.mk))
@@ -98,7 +99,10 @@ $(FLOW_BUILD)/07_groute.odb: $(FLOW_BUILD)/06_cts.odb $(FLOW_STAMPS)/07_groute.s
 $(FLOW_BUILD)/08_route.odb: $(FLOW_BUILD)/07_groute.odb $(FLOW_STAMPS)/08_route.sha
 	$(call stage,flow/tcl/8_droute.tcl)
 
-$(FLOW_BUILD)/08_eco.odb: $(FLOW_BUILD)/08_route.odb $(FLOW_STAMPS)/08_eco.sha
+$(FLOW_BUILD)/08_route.spef: $(FLOW_BUILD)/08_route.odb $(FLOW_STAMPS)/08_extract.sha
+	$(call stage,flow/tcl/8_extract.tcl)
+
+$(FLOW_BUILD)/08_eco.odb: $(FLOW_BUILD)/08_route.odb $(FLOW_BUILD)/08_route.spef $(FLOW_STAMPS)/08_eco.sha
 	$(call stage,flow/tcl/8_eco.tcl)
 
 $(FLOW_BUILD)/09_final.odb: $(FLOW_BUILD)/08_eco.odb $(FLOW_STAMPS)/09_final.sha

@@ -11,19 +11,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires with the kit's rules, as for sign-off.
-# OpenRCX keeps what it extracts to itself: the timer sees it only through
-# SPEF, read once for each corner.
-define_process_corner -ext_model_index 0 X
-proc extract_and_annotate {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    set spef $::flow_build/08_eco.spef
-    write_spef $spef
+# The routed database is annotated from the SPEF of 8_extract.tcl. Extracting
+# here would drop the router's patch wires before the database is written.
+proc annotate {spef} {
     foreach corner [dict keys $::flow_corners] {
         read_spef -corner $corner $spef
     }
 }
-extract_and_annotate
+annotate $flow_build/08_route.spef
 
 proc report_slack {tag} {
     set worst {}
@@ -55,9 +50,7 @@ proc instance_states {} {
 # callback, run 015). Setup is repaired by sizing and Vt swaps only:
 # rebuffering needs the global route of each net, which a routed database
 # does not give back (RSZ-0074, run 014). New and changed cells are legalized
-# with the others locked. The incremental detailed route crashed after
-# breaking 7,923 nets (run 015), so every signal wire is destroyed and the
-# detailed route runs again on the updated global route.
+# with the others locked, and only the nets on their pins are routed again.
 set before [report_slack before]
 set needed 0
 dict for {corner values} $before {
@@ -87,11 +80,20 @@ if {$needed} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # TOUCHED NETS
     set changed 0
+    set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $old $name] || [dict get $old $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
             incr changed
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
         }
     }
     set removed 0
@@ -100,15 +102,16 @@ if {$needed} {
             incr removed
         }
     }
-    puts "eco: $changed cells new or changed, $removed removed"
+    puts "eco: $changed cells new or changed, $removed removed, [dict size $touched] nets to route again"
     report_slack repaired
-    global_route -end_incremental -congestion_report_file $flow_build/08_eco_congestion.rpt
-
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    global_route -end_incremental -congestion_report_file $flow_build/08_eco_congestion.rpt
+
+    # ROUTE
     filler_placement {DECAP* FILLER*}
     global_connect
     check_placement -verbose
@@ -124,10 +127,17 @@ if {$needed} {
     if {![design_is_routed]} {
         error "the ECO left unrouted nets"
     }
-    extract_and_annotate
-    report_slack after
 } else {
     puts "eco: no repair needed"
 }
 
 write_db $flow_build/08_eco.odb
+
+# The database is written, so extraction may now drop the patch wires.
+if {$needed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_build/08_eco.spef
+    annotate $flow_build/08_eco.spef
+    report_slack after
+}
