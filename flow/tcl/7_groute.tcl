@@ -51,6 +51,8 @@ foreach corner [sta::scenes] {
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# STA's fanout check crashed (signal 11 in CheckFanouts) on a routed database
+# once set_max_fanout was set, so fanout is left to repair_design.
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $flow_build/07_groute.odb

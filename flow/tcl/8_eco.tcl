@@ -31,6 +31,10 @@ proc report_slack {tag} {
             $hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
         dict set worst $corner [list $setup $hold]
     }
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "eco: $tag $slews slew and $caps capacitance violations"
+    dict set worst electrical [expr {$slews + $caps}]
     return $worst
 }
 
@@ -44,16 +48,23 @@ proc instance_states {} {
 }
 
 # ECO
-# Setup and hold are repaired on the extracted parasitics, hold with a
-# margin of eco_hold_margin at both corners, inside an incremental global
-# route (outside one, the first cell swap crashed the global router's
-# callback, run 015). Setup is repaired by sizing and Vt swaps only:
-# rebuffering needs the global route of each net, which a routed database
-# does not give back (RSZ-0074, run 014). New and changed cells are legalized
-# with the others locked, and only the nets on their pins are routed again.
+# Slew and capacitance, then setup and hold are repaired on the extracted
+# parasitics, hold with a margin of eco_hold_margin at both corners, inside
+# an incremental global route (outside one, the first cell swap crashed the
+# global router's callback, run 015). Setup is repaired by sizing and Vt
+# swaps only: rebuffering needs the global route of each net, which a routed
+# database does not give back (RSZ-0074, run 014). New and changed cells are
+# legalized with the others locked, and only the nets on their pins are
+# routed again.
 set before [report_slack before]
 set needed 0
 dict for {corner values} $before {
+    if {$corner eq "electrical"} {
+        if {$values > 0} {
+            set needed 1
+        }
+        continue
+    }
     lassign $values setup hold
     if {$setup < 0 || $hold < $eco_hold_margin} {
         set needed 1
@@ -64,6 +75,7 @@ if {$needed} {
     remove_fillers
     set old [instance_states]
     global_route -start_incremental
+    repair_design
     repair_timing -setup -repair_tns 100 -max_passes 10 \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin
