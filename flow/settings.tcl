@@ -1,6 +1,10 @@
 # FLOORPLAN
+# The outline is frozen with the RTL: the core of run 015, which 54%
+# utilization at an aspect of 1.5 sized from its scan netlist. Without
+# core_size the core is sized from utilization and aspect again.
 set utilization 0.54
 set aspect 1.5
+set core_size {272.538 181.71}
 set clearance 14.0
 set halo 2.0
 

@@ -29,15 +29,20 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # The core is a whole number of rows (0.27 um) and sites (0.054 um).
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.27]
-set core_width [snap [expr {$core_area / $core_height}] 0.054]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.27]
+    set core_width [snap [expr {$core_area / $core_height}] 0.054]
+}
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
