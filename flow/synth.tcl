@@ -12,29 +12,8 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -mod -set keep_hierarchy 1 $::env(SYNTH_SEPARATE_MODULES)
 
 # COARSE
-# These are the coarse commands of synth, with -nowiden and -nordff on the
-# memory step. Otherwise memory_share folds a small register array that is
-# written a row at a time into wider words, so that best_mv[1][24] comes out
-# as best_mv[0][50], and read address registers come back as copies with no
-# name. The sign-off rtl check matches registers by name and lost 2,119 of
-# them so (run 015).
-yosys proc
-check
-flatten
-opt_expr
-opt_clean
-check
-opt -nodffe -nosdff
-fsm
-opt
-wreduce
-peepopt
-opt_clean
-alumacc
-share
-opt
-memory -nomap -nowiden -nordff
-opt_clean
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
 
 # Register arrays must not end up as flops by accident.
 json -o $::env(RESULTS_DIR)/mem.json
@@ -42,7 +21,6 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # FINE
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
