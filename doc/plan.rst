@@ -397,6 +397,21 @@ Two details of the drawn grid follow from the first whole sign-off run
   the core, as long as one 1.6 um strip fits. The east column of bumps,
   1.9 um from the die's edge, is fed that way: 24 pads in all.
 
+The first full pass (``runs/015``) still dropped 4.04% on VDD at an
+accumulator and 4.48% on VSS at the cost store. Trials on its placement
+(``runs/016``) found three causes, and the grid now answers each:
+
+- The macros draw 4 to 8 mW each through M4 pins that only one or two
+  core M5 straps crossed. Each macro now has its own M5, M6 and M7 straps
+  at 1.08, 2.16 and 2.176 um pitch, joined up to M8.
+- The macro grid's halo of 2 um cut the core straps short of the rails of
+  the first row beside a macro. The halo is now 0.5 um, inside the 2 um
+  placement halo.
+- Only M7, at 5% of its tracks, carried current across the M8 rows. M9
+  now carries 2 um VDD and VSS straps between the bump columns, each
+  pad's strips run on along its column to within 1.2 um of the next bump,
+  and M8 is 2.0 um wide at 1.0 um spacing.
+
 Test
 ----
 
@@ -437,7 +452,10 @@ flow, the grid or open sign-off items (signoff/pending).
 
 The die outline is locked with it: 276.86 x 186.03 um, 51,504 um2, with
 the core at 272.54 x 181.71 um inside a 2.16 um margin. It stands in
-signoff/concealer.toml as a goal on ``die_area_um2``.
+signoff/concealer.toml as a goal on ``die_area_um2``, and flow/settings.tcl
+gives the core size to the floorplan, so that a change in the netlist's
+area no longer moves the outline (a trial synthesis in ``runs/016`` would
+have shrunk it to 276.37 x 185.76 um).
 
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.

@@ -235,6 +235,7 @@ if {!$misplaced} {
 # Routed signal wires above M7 are judged by signoff's routing check, so
 # only the pads and pin layers are checked here.
 set pads 0
+set shapes 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -243,18 +244,23 @@ foreach name {VDD VSS} {
         }
         continue
     }
+    foreach bterm [$net getBTerms] {
+        if {[string match *_bump_* [$bterm getName]]} {
+            incr pads
+        }
+    }
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
-                incr pads
+                incr shapes
             }
         }
     }
 }
-if {$stage ne "floorplan" && $pads == 0} {
+if {$stage ne "floorplan" && ($pads == 0 || $shapes == 0)} {
     fail "no M9 bump pads"
 } else {
-    pass "$pads M9 pad strips"
+    pass "$pads bump pads, $shapes M9 supply shapes"
 }
 
 # SCAN CHAINS
