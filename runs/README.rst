@@ -141,9 +141,17 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck: M2.S.6, M3.S.6, V1.M2.EN.2, V1.S.3 after the ECO
      - 21,913 cells, 57.4% (own check)
+   * - :doc:`016-grid-eco-and-margins`
+     - GDS, incremental ECO, whole sign-off run (open: rtl)
+     - +6.7 (sign-off, SS)
+     - 0 (sign-off)
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 21,633 cells, 56.8% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 015 is ``routed.png``):
+layout of run 016 is ``routed.png``):
 
 .. image:: placed.png

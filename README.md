@@ -13,10 +13,11 @@ configuration.
 ![routed layout](runs/routed.png)
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
-freeze) and the die outline locked at 276.86 x 186.03 um. The first full
-pass on this RTL (`runs/015`) went through placement, the scripted clock
-tree, global and detailed routing, a scripted ECO and the GDS, and a whole
-`signoff` run judged it; what failed stands in `signoff/pending`.
+freeze) and the die outline locked at 276.86 x 186.03 um. The latest whole
+`signoff` run (`runs/016`) passed every check but `rtl`, which proves the
+final netlist against the RTL by register names that synthesis does not
+keep for small register arrays; that run ended `SIGNOFF OPEN`, and the
+miss stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -33,20 +34,21 @@ from placement parasitics unless the run says otherwise.
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 319.1 ps and 58.0 ps at SS, 258.5 and 50.3 at TT, 228.4 and 47.8 at FF (with the 5% late derate 335.1 and 60.9 at SS) | `runs/015`, `make own-checks` | met |
-| `axi_clk` root delay | mean within 30 ps of `clk` | -5.0 ps (SS), -10.7 (TT), -15.0 (FF), routed | `runs/015` | met |
-| global route | no overflow | 0 on every layer, 25.5% of resources; setup -1.4 ps at SS after repair, hold +20.2 ps (SS) and +10.0 ps (FF) | `runs/015`, 7e299ac | met |
-| utilization | 54% at floorplan | 54% at floorplan by construction, 57.4% routed | `runs/015`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um) | `runs/014`, 7e299ac | set, not yet locked |
-| SLVT share | at most 28% of cells | 16.2% of 143,850 cells, routed | `runs/015`, `make own-checks` | met |
-| scan shift | every chain shifts | 17 chains, 1,375 shifts, pass on the routed netlist | `runs/015`, `make own-checks` | met |
-| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/015`, `make own-checks` | met |
-| routing | no violation, open or short | 0 router violations in both detailed routes of run 015; `signoff` routing: see below | `runs/015` | see sign-off |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | after the ECO's second route: 23 database wires missing from the GDS, M2.S.6 318, M3.S.6 1,813, V1.M2.EN.2 30,129, V1.S.3 11; no M9.W.5 at the strip pads. the route before the ECO passes DRC 3 of 3 and LVS 7 of 7, with -21.2 ps setup and -1.1 ps hold | `runs/015` | open |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup -8.2 ps at SS in func and capture, 5 endpoints (TNS -15.2 ps); hold met everywhere; shift met | `runs/015`, `signoff` | open |
-| electrical | Liberty's and the SDC's slew and load limits | slew up to 0.349 ns (SS) and 0.360 ns (FF) against 0.32 ns at 140 to 188 pins; port buffers and tie cells now pass | `runs/015`, `signoff` | open |
-| power and IR | static drop within 2.4% at the workload's power | 123 mW (TT, workload); drop 4.04% VDD, 4.48% VSS | `runs/015`, `signoff` | open (IR) |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/015`, `make own-checks` | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 325.2 ps and 70.1 ps at SS, 265.6 and 63.1 at TT, 235.8 and 60.6 at FF (with the 5% late derate 341.5 and 73.6 at SS) | `runs/016`, `make own-checks` | met |
+| `axi_clk` root delay | mean within 30 ps of `clk` | -6.5 ps (SS), -13.0 (TT), -16.6 (FF), routed | `runs/016` | met |
+| global route | no overflow | 0 on every layer, 26.3% of resources; setup +6.7 ps at SS after repair, hold +18.0 ps (SS) and +10.0 ps (FF) | `runs/016`, 7e299ac | met |
+| utilization | 54% at floorplan | 54% at floorplan (run 015, whose core is now frozen), 56.8% routed | `runs/016`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a `signoff` goal, given to the floorplan by `flow/settings.tcl` | `runs/016`, 7e299ac | locked, met |
+| SLVT share | at most 28% of cells | 16.1% of 144,708 cells, routed | `runs/016`, `make own-checks` | met |
+| scan shift | every chain shifts | 17 chains, 1,375 shifts, pass on the routed netlist | `runs/016`, `make own-checks` | met |
+| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/016`, `make own-checks` | met |
+| routing | no violation, open or short | 0 router violations after the route and the ECO; `signoff` routing passes | `runs/016` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/016`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +6.7 ps at SS in func and capture, +7.4 ns in shift; hold +8.0 ps at worst (FF) | `runs/016`, `signoff` | met |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.316 ns at most (SS) against 0.32 ns, 0 pins over; every port buffered | `runs/016`, `signoff` | met |
+| power and IR | static drop within 2.4% at the workload's power | 123.2 mW (TT, workload); drop 1.93% VDD, 2.09% VSS | `runs/016`, `signoff` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/016`, `make own-checks` | met |
+| RTL against the final netlist | `signoff` rtl check passes | 6,505 of 19,715 registers differ: 2,119 RTL registers in small arrays have no partner by name; synthesis against the final netlist (equiv) and the bench on both netlists pass | `runs/016`, `signoff` | open |
 
 ## Documents
 
@@ -78,16 +80,14 @@ The project needs these tools on the machine, and installs none of them:
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
-| `make flow-cts`, `flow-groute`, `flow-route`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF |
+| `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF (not yet run) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
-| `make signoff` | everything above from a clean checkout, then `signoff run` in full |
+| `make signoff` | everything above from a clean checkout, then `signoff run` in full (not yet run end to end; run 016 called each stage directly) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 18 min 13 s at 8d3adcd, while other flow runs
-shared the machine: the function branch (model, vectors, bench, mutants)
-and the flow branch (synthesis, then the quick placement and its checks)
-run side by side. Build
-results go to `build/`. A
-stage reruns when the content of its inputs changes, since a fresh checkout
+with an empty HOME took 23 min 33 s at 6847061, while flow runs shared the
+machine: the function branch (model, vectors, bench, mutants) and the flow
+branch (synthesis, then the quick placement and its checks) run side by side.
+Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
