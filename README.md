@@ -86,7 +86,7 @@ The project needs these tools on the machine, and installs none of them:
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full (not yet run end to end; run 016 called each stage directly) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 23 min 33 s at 6847061, while flow runs shared the
+with an empty HOME took 24 min 25 s at 286562c, while flow runs shared the
 machine: the function branch (model, vectors, bench, mutants) and the flow
 branch (synthesis, then the quick placement and its checks) run side by side.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
