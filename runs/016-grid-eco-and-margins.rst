@@ -243,5 +243,9 @@ What was not done
   called directly rather than through make, into ``build/flow_pilot``,
   while ``build/flow`` held the reverted synthesis trial.
 - ``make flow-views`` was not run.
-- The register-name fix was measured through placement and the tree only;
-  no run tried ``-nowiden`` without ``-nordff``, or the other way round.
+- A last trial synthesized with ``memory -nomap -nowiden`` alone (flow
+  scripts of a4db6c4, ``build/trial_nowiden``): 135,812 cells, the
+  ``best_mv[1]`` flops named, 11 read address copies still unnamed. It
+  placed at +4.4 ps of setup and +12.1 ps of hold at SS (flow
+  constraints). It was not taken further, and the rtl check was not run
+  on it.
