@@ -12,8 +12,64 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -mod -set keep_hierarchy 1 $::env(SYNTH_SEPARATE_MODULES)
 
 # COARSE
+# These are the coarse commands of synth -flatten, with the memory step
+# changed so that every register of the RTL keeps its name. The sign-off rtl
+# check pairs the netlist's registers with the RTL's by name, and run 016
+# left 2,119 of them without a partner:
+# - memory_share and opt_mem_widen fold a small register array that is
+#   written a row at a time into wider words (best_mv[1][24] came out as
+#   best_mv[0][50]): -nowiden.
+# - memory_dff merges a read address register into its read port, and
+#   memory_map later builds it again with no name. Those memories (found by a
+#   trial run of memory_dff on a saved copy of the design) are left out of
+#   memory_dff; read data registers are still merged and keep their names.
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :coarse {*}$synth_args
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+design -save before_memory_dff
+tee -q -o $::env(RESULTS_DIR)/memory_dff_trial.log memory_dff
+set trial_file [open $::env(RESULTS_DIR)/memory_dff_trial.log]
+set trial_log [read $trial_file]
+close $trial_file
+set address_merged {}
+foreach {line memory module} [regexp -all -inline \
+    {read port address `([^']*)'\[\d+\] in module `([^']*)': merged address FF} $trial_log] {
+  lappend address_merged [string map {\\ {}} $module/$memory]
+}
+set address_merged [lsort -unique $address_merged]
+puts "memory_dff: [llength $address_merged] memories keep their read address registers: $address_merged"
+design -load before_memory_dff
+set rdff_selection [list m:*]
+foreach memory $address_merged {
+  lappend rdff_selection $memory %d
+}
+tee -q -o $::env(RESULTS_DIR)/memory_dff.log memory_dff {*}$rdff_selection
+set merged_file [open $::env(RESULTS_DIR)/memory_dff.log]
+set merged_log [read $merged_file]
+close $merged_file
+if {[regexp {merged address FF} $merged_log]} {
+  error "memory_dff still merged a read address register; see memory_dff.log"
+}
+memory -nomap -nowiden -nordff
+opt_clean
 
 # Register arrays must not end up as flops by accident.
 json -o $::env(RESULTS_DIR)/mem.json
