@@ -10,7 +10,9 @@ set views $flow_build/views
 source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]
+        # The kit links the RVT simple cells' FF view under two names.
+        set view_files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]]
+        read_liberty [lindex $view_files 0]
     }
 }
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_64x28} {
