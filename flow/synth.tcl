@@ -12,10 +12,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -mod -set keep_hierarchy 1 $::env(SYNTH_SEPARATE_MODULES)
 
 # COARSE
-# These are the coarse commands of synth -flatten, with the memory step
-# changed so that every register of the RTL keeps its name. The sign-off rtl
-# check pairs the netlist's registers with the RTL's by name, and run 016
-# left 2,119 of them without a partner:
+# These are the coarse and fine commands of synth -flatten -noabc, changed so
+# that every register of the RTL that has a load keeps its name and its own
+# flop. The sign-off rtl check pairs the netlist's registers with the RTL's
+# by name; a register that finds no partner leaves every register in its
+# fan-out unproved. Run 016 left 2,119 RTL registers without a partner, and
+# a trial with only the memory change below still left 364:
 # - memory_share and opt_mem_widen fold a small register array that is
 #   written a row at a time into wider words (best_mv[1][24] came out as
 #   best_mv[0][50]): -nowiden.
@@ -23,23 +25,30 @@ setattr -mod -set keep_hierarchy 1 $::env(SYNTH_SEPARATE_MODULES)
 #   memory_map later builds it again with no name. Those memories (found by a
 #   trial run of memory_dff on a saved copy of the design) are left out of
 #   memory_dff; read data registers are still merged and keep their names.
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :coarse {*}$synth_args
+# - fsm recodes state registers (selector.phase, 3 bits, came out as 8): no
+#   fsm pass, as with synth -nofsm.
+# - opt merges equal registers (an engine's column_load[0] to [6]) and turns
+#   a register with a constant input into a constant (the filter lanes'
+#   partial[0][0]): every opt ahead of flop mapping runs with -keepdc, which
+#   keeps flops whose power-up value is unknown, as all of these are.
+# The fine commands below are those of -noabc; ABC runs after flop mapping.
+if {$::env(SYNTH_ARGS) ne "-noabc"} {
+  error "flow/synth.tcl writes out synth's script for SYNTH_ARGS = -noabc, not $::env(SYNTH_ARGS)"
+}
 yosys proc
 check
 flatten
-opt_expr
+opt_expr -keepdc
 opt_clean
 check
-opt -nodffe -nosdff
-fsm
-opt
-wreduce
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
 peepopt
 opt_clean
 alumacc
 share
-opt
+opt -keepdc
 opt_mem
 opt_mem_priority
 opt_mem_feedback
@@ -77,11 +86,18 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # FINE
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 chformal -remove
 delete t:\$print
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # CLOCK GATES
 # clockgate takes only enabled flops without a reset. A synchronous reset on D
