@@ -128,7 +128,51 @@ if {$needed} {
     global_connect
     check_placement -verbose
     set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    # A pin on a net routed again can find no access point among the wires
+    # left in place (DRT-1231, run 017: memory_test.acc_raddr[5] SE, on the
+    # scan enable tree). The wires of every net on the cells within a micron
+    # of that pin's cell are then taken out too, and the route is run again.
+    set attempt 0
+    while 1 {
+        incr attempt
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+            error "the ECO's detailed route stopped: $message"
+        }
+        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "the ECO's detailed route stopped on $pin, whose cell $inst_name is not in the database"
+        }
+        set box [$inst getBBox]
+        set reach [expr {1 * [$block getDefUnits]}]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        set cleared 0
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        puts "eco: route attempt $attempt stopped on $pin; wires of $cleared nets near it taken out"
+    }
     set report [open $flow_build/08_eco_drc.rpt]
     set markers [regexp -all -line {^\s*violation type} [read $report]]
     close $report
