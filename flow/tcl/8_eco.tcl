@@ -146,8 +146,12 @@ if {$needed} {
         if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
             error "the ECO's detailed route stopped: $message"
         }
-        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        # The database keeps the escaped name that the message gives.
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "the ECO's detailed route stopped on $pin, whose cell $inst_name is not in the database"
         }
