@@ -149,6 +149,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 21,633 cells, 56.8% (own check)
+   * - :doc:`017-register-names`
+     - detailed route; the ECO's route left 109 violations (stopped)
+     - -9.8 (extracted, SS, before the ECO)
+     - -42.1 (extracted, before the ECO)
+     - -0.2 (FF, extracted, before the ECO)
+     - 0
+     - 0 (router, first route); 109 after the ECO's second route
+     -
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed

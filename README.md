@@ -14,10 +14,17 @@ configuration.
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
 freeze) and the die outline locked at 276.86 x 186.03 um. The latest whole
-`signoff` run (`runs/016`) passed every check but `rtl`, which proves the
-final netlist against the RTL by register names that synthesis does not
-keep for small register arrays; that run ended `SIGNOFF OPEN`, and the
-miss stands in `signoff/pending` with its cause.
+`signoff` run (`runs/016`) passed every check but `rtl`, which pairs the
+final netlist's registers with the RTL's by name. Synthesis now keeps every
+RTL register's name and flop (`flow/README.rst`, Synthesis), and the rtl
+check passes on the scan netlist of that synthesis and on its routed
+netlist before the ECO (`runs/017`). That run,
+`make signoff` in a clean clone, reached detailed routing with 0
+violations, but stood at -9.8 ps of setup at SS on `blend.write_data`, and
+its ECO route stopped (DRT-1231), then left 109 violations on a second try:
+`make signoff` at the current commit stops at the ECO stage, and there is
+no GDS or whole sign-off run of the new synthesis. The figures below that
+name `runs/016` are of the previous synthesis.
 
 ## Targets and results
 
@@ -29,7 +36,7 @@ from placement parasitics unless the run says otherwise.
 |---|---|---|---|---|
 | block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run, 7e299ac | met |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 (sign-off ceiling 150,000) | 136,110 at 7 lanes, each filter lane mapped apart | `runs/014`, 7e299ac | planned size missed, ceiling met |
+| cells | about 50,000 (sign-off ceiling 150,000) | 136,865 at 7 lanes, each filter lane mapped apart, every RTL register kept (136,110 in run 014) | `runs/017`, 7e299ac | planned size missed, ceiling met |
 | testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `make bench`, 8e9ad5a | met |
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
@@ -44,11 +51,11 @@ from placement parasitics unless the run says otherwise.
 | reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/016`, `make own-checks` | met |
 | routing | no violation, open or short | 0 router violations after the route and the ECO; `signoff` routing passes | `runs/016` | met |
 | DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/016`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +6.7 ps at SS in func and capture, +7.4 ns in shift; hold +8.0 ps at worst (FF) | `runs/016`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +6.7 ps at SS in func and capture, +7.4 ns in shift; hold +8.0 ps at worst (FF) | `runs/016`, `signoff` | met in run 016; run 017 (new synthesis): -9.8 ps setup at SS after detailed route, extracted, open |
 | electrical | Liberty's and the SDC's slew and load limits | slew 0.316 ns at most (SS) against 0.32 ns, 0 pins over; every port buffered | `runs/016`, `signoff` | met |
 | power and IR | static drop within 2.4% at the workload's power | 123.2 mW (TT, workload); drop 1.93% VDD, 2.09% VSS | `runs/016`, `signoff` | met |
 | memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/016`, `make own-checks` | met |
-| RTL against the final netlist | `signoff` rtl check passes | 6,505 of 19,715 registers differ: 2,119 RTL registers in small arrays have no partner by name; synthesis against the final netlist (equiv) and the bench on both netlists pass | `runs/016`, `signoff` | open |
+| RTL against the final netlist | `signoff` rtl check passes | scan netlist of run 017: pass, 21,346 of 21,346 registers, 126 outputs and 1,106 macro inputs proved; routed netlist of run 017 before the ECO: pass, 21,467 of 21,467 registers; run 016 (old synthesis): 6,505 of 19,715 registers differed | `runs/017`, a1e27d6 | open until a whole run passes |
 
 ## Documents
 
@@ -83,7 +90,7 @@ The project needs these tools on the machine, and installs none of them:
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
 | `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (run on run 016's routed database in 4 min 26 s at 4 threads; the kit has one set of extraction rules, so the three SPEF files are the same) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
-| `make signoff` | everything above from a clean checkout, then `signoff run` in full (not yet run end to end; run 016 called each stage directly) |
+| `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone: synthesis to detailed route passed, and it stopped at the ECO stage) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
 with an empty HOME took 24 min 25 s at 286562c, while flow runs shared the
