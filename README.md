@@ -93,8 +93,8 @@ The project needs these tools on the machine, and installs none of them:
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone: synthesis to detailed route passed, and it stopped at the ECO stage) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 24 min 25 s at 286562c, while flow runs shared the
-machine: the function branch (model, vectors, bench, mutants) and the flow
+with an empty HOME took 28 min 39 s at bd640ea (the last code commit),
+while an rtl check shared the machine: the function branch (model, vectors, bench, mutants) and the flow
 branch (synthesis, then the quick placement and its checks) run side by side.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
