@@ -136,7 +136,7 @@ What was not done
 - No whole sign-off run: the ECO stopped, so there is no final database
   or GDS of this synthesis. ``runs/signoff.csv`` still holds run 016's
   figures, and the README's sign-off figures are run 016's.
-- The DRT-1231 stop is the one that the tool notes describe for an ECO's
+- The DRT-1231 stop is the one that ``signoff help closing`` (asap7, at 20,000 cells and more) describes for an ECO's
   route on a routed block. Taking out the nearby wires and routing again
   in the same OpenROAD session did not serve: the second route left 109
   violations. Not tried: writing the database after the failed route and
