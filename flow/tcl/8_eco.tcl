@@ -6,6 +6,7 @@ source flow/tcl/supplies.tcl
 set ::clock_tree_built 1
 read_constraints flow/concealer_flow.sdc
 source $::env(FLOW_SETTINGS)
+source flow/tcl/eco_skew.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -48,14 +49,14 @@ proc instance_states {} {
 }
 
 # ECO
-# Slew and capacitance, then setup and hold are repaired on the extracted
-# parasitics, hold with a margin of eco_hold_margin at both corners, inside
-# an incremental global route (outside one, the first cell swap crashed the
-# global router's callback, run 015). Setup is repaired by sizing and Vt
-# swaps only: rebuffering needs the global route of each net, which a routed
-# database does not give back (RSZ-0074, run 014). New and changed cells are
-# legalized with the others locked, and only the nets on their pins are
-# routed again.
+# First the flops that miss setup by little get a later clock (eco_skew.tcl).
+# Then slew and capacitance, then setup and hold are repaired on the
+# extracted parasitics, hold with a margin of eco_hold_margin at both
+# corners, inside an incremental global route (outside one, the first cell
+# swap crashed the global router's callback, run 015). Setup is repaired by
+# sizing and Vt swaps only: rebuffering needs the global route of each net,
+# which a routed database does not give back (RSZ-0074, run 014). New and
+# changed cells are legalized with the others locked.
 set before [report_slack before]
 set needed 0
 dict for {corner values} $before {
@@ -75,6 +76,7 @@ if {$needed} {
     remove_fillers
     set old [instance_states]
     global_route -start_incremental
+    delay_late_captures
     repair_design
     repair_timing -setup -repair_tns 100 -max_passes 10 \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
@@ -124,59 +126,36 @@ if {$needed} {
     global_route -end_incremental -congestion_report_file $flow_build/08_eco_congestion.rpt
 
     # ROUTE
+    # Every signal wire is taken out and the whole block is routed again on
+    # the guides, which the incremental global route has brought up to date
+    # for the nets that changed. In run 017 a route of only the changed nets
+    # stopped with DRT-1231 (no access point on memory_test.acc_raddr[5] SE,
+    # a net it had not touched), and routing it again in the same session
+    # after taking out the wires near that pin left 109 violations.
     filler_placement {DECAP* FILLER*}
     global_connect
     check_placement -verbose
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    # A pin on a net routed again can find no access point among the wires
-    # left in place (DRT-1231, run 017: memory_test.acc_raddr[5] SE, on the
-    # scan enable tree). The wires of every net on the cells within a micron
-    # of that pin's cell are then taken out too, and the route is run again.
-    set attempt 0
-    while 1 {
-        incr attempt
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
+    set unguided 0
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
         }
-        if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-            error "the ECO's detailed route stopped: $message"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
-        # The database keeps the escaped name that the message gives.
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 1 && ![llength [$net getGuides]]} {
+            incr unguided
         }
-        if {$inst eq "NULL"} {
-            error "the ECO's detailed route stopped on $pin, whose cell $inst_name is not in the database"
-        }
-        set box [$inst getBBox]
-        set reach [expr {1 * [$block getDefUnits]}]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        set cleared 0
-        foreach other [$block getInsts] {
-            set obox [$other getBBox]
-            if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
-            }
-        }
-        puts "eco: route attempt $attempt stopped on $pin; wires of $cleared nets near it taken out"
     }
+    if {$unguided} {
+        error "the ECO found $unguided nets of two or more pins without a global route guide"
+    }
+    puts "eco: wires of $destroyed nets taken out; every net of two or more pins has a guide"
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -output_drc $flow_build/08_eco_drc.rpt -droute_end_iter 64 -verbose 1
     set report [open $flow_build/08_eco_drc.rpt]
     set markers [regexp -all -line {^\s*violation type} [read $report]]
     close $report

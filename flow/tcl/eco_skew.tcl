@@ -1,0 +1,126 @@
+# USEFUL SKEW
+# The flow's tree ends on one level of leaf drivers, but a branch behind a
+# clock gate still arrives later than a free branch nearby: in run 017 the
+# gated blend.beat_c flops were clocked 53 ps after the free blend.write_data
+# flops that their paths end on, and those paths missed setup by up to
+# 9.8 ps at SS after detailed routing. Sizing and Vt swaps could not recover
+# that (the ECO of run 017 left -9.8 ps), and the routed database gives no
+# rebuffering.
+#
+# delay_late_captures takes the flops whose D pin has less than
+# eco_skew_setup of setup slack at the slow corner, keeps those whose D pin
+# has at least eco_skew_hold of hold slack at the fast corner, whose outputs
+# have at least eco_skew_output of setup slack, and whose clock arrives by
+# eco_skew_latest (late, derated, at the slow corner), and hangs them on a
+# new clock buffer below their leaf driver, one buffer for each leaf net.
+# The buffer's delay moves their capture edge later at every corner. The
+# last bound keeps them under the tree's latest arrival (344 ps at SS, 361 ps
+# derated, in the tree stage's report of run 017), so that insertion and
+# skew do not grow.
+#
+# The buffer is an RVT BUFx12f, about 28 ps at SS with ten flops. On the
+# routed database of run 017 an SLVT one, about 14 ps, took the worst
+# endpoint only from -9.8 ps to -0.2 ps, since the leaf driver sped up by
+# the load it lost.
+set eco_skew_setup 20.0
+set eco_skew_hold 30.0
+set eco_skew_output 100.0
+set eco_skew_latest 325.0
+set eco_skew_master BUFx12f_ASAP7_75t_R
+
+proc instance_pin {sta_inst port} {
+    foreach pin [get_pins -of_objects $sta_inst] {
+        if {[get_property $pin lib_pin_name] eq $port} {
+            return $pin
+        }
+    }
+    error "useful skew: [get_full_name $sta_inst] has no pin $port"
+}
+
+proc delay_late_captures {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $::eco_skew_setup \
+        -group_path_count 10000 -endpoint_path_count 1]
+    # A later timing query frees the path ends, so their pins and slacks
+    # are read first.
+    set endpoints {}
+    foreach end $ends {
+        lappend endpoints [list [$end pin] [sta::time_sta_ui [$end slack]]]
+    }
+    set groups {}
+    set refused 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin slack
+        set sta_inst [$pin instance]
+        if {[get_property $pin lib_pin_name] ne "D"} {
+            incr refused
+            puts "useful skew: [get_full_name $pin] is not a flop's D pin, left as it is"
+            continue
+        }
+        set inst_name [get_full_name $sta_inst]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            error "useful skew: $inst_name has no clock pin on a net"
+        }
+        set clock_net [$clock_iterm getNet]
+        if {[$clock_net getSigType] ne "CLOCK"} {
+            error "useful skew: $inst_name is clocked by [$clock_net getName], not a clock net"
+        }
+        set hold [get_property $pin slack_min]
+        set output_slack {}
+        foreach other [get_pins -of_objects $sta_inst] {
+            if {[get_property $other direction] eq "output"} {
+                lappend output_slack [get_property $other slack_max]
+            }
+        }
+        if {![llength $output_slack]} {
+            error "useful skew: $inst_name drives nothing"
+        }
+        set output_slack [tcl::mathfunc::min {*}$output_slack]
+        set clock_pin [instance_pin $sta_inst CLK]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$hold < $::eco_skew_hold || $output_slack < $::eco_skew_output || $arrival > $::eco_skew_latest} {
+            incr refused
+            puts [format "useful skew: %s left as it is (hold %.1f ps, output setup %.1f ps, clock %.1f ps)" \
+                $inst_name $hold $output_slack $arrival]
+            continue
+        }
+        dict lappend groups [$clock_net getName] [list $inst $clock_pin]
+        puts [format "useful skew: %s setup %.1f ps, hold %.1f ps, output setup %.1f ps, clock %.1f ps" \
+            $inst_name $slack $hold $output_slack $arrival]
+    }
+    set count 0
+    dict for {net_name insts} $groups {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach member $insts {
+            lassign $member inst clock_pin
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins $clock_pin
+        }
+        set x [expr {double($sum_x) / [llength $insts] / $dbu}]
+        set y [expr {double($sum_y) / [llength $insts] / $dbu}]
+        incr count
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $::eco_skew_master \
+            -location [list $x $y] -buffer_name eco_skew_$count -net_name eco_skew_$count
+        # insert_buffer may add a number to the names given, so the buffer is
+        # found as the new driver of the flops' clock pins.
+        set new_net [[[lindex $insts 0 0] findITerm CLK] getNet]
+        set driver [$new_net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::eco_skew_master
+                || ![string match eco_skew_* [[$driver getInst] getName]]} {
+            error "useful skew: the flops on $net_name got no new buffer"
+        }
+        set buffer [$driver getInst]
+        $new_net setSigType CLOCK
+        puts [format "useful skew: %s on %s drives %d flops, at (%.2f, %.2f) um" \
+            [$buffer getName] $net_name [llength $insts] $x $y]
+    }
+    puts "useful skew: $count buffers, $refused endpoints left as they were"
+    return $count
+}
