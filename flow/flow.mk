@@ -59,7 +59,7 @@ $(eval $(call stamp_rule,06_cts,$(COMMON_TCL) $(wildcard flow/tcl/6_cts*.tcl flo
 $(eval $(call stamp_rule,07_groute,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/7_groute.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,08_route,flow/tcl/8_droute.tcl flow/settings.tcl))
 $(eval $(call stamp_rule,08_extract,flow/tcl/8_extract.tcl))
-$(eval $(call stamp_rule,08_eco,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/8_eco.tcl flow/tcl/eco_skew.tcl flow/settings.tcl $(FLOW_SDC)))
+$(eval $(call stamp_rule,08_eco,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/8_eco.tcl flow/tcl/eco_skew.tcl flow/tcl/eco_ports.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,09_final,$(COMMON_TCL) flow/tcl/corners.tcl flow/tcl/9_finish.tcl $(FLOW_SDC)))
 $(eval $(call stamp_rule,gds,flow/flow.mk))
 $(eval $(call stamp_rule,views,flow/tcl/10_views.tcl $(FUNC_SDC)))

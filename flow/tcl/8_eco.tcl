@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints flow/concealer_flow.sdc
 source $::env(FLOW_SETTINGS)
 source flow/tcl/eco_skew.tcl
+source flow/tcl/eco_ports.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -52,7 +53,8 @@ proc instance_states {} {
 # First the flops that miss setup by little get a later clock (eco_skew.tcl).
 # Then slew and capacitance, then setup and hold are repaired on the
 # extracted parasitics, hold with a margin of eco_hold_margin at both
-# corners, inside an incremental global route (outside one, the first cell
+# corners and a wider one where an input port starts the path
+# (eco_ports.tcl), inside an incremental global route (outside one, the first cell
 # swap crashed the global router's callback, run 015). Setup is repaired by
 # sizing and Vt swaps only: rebuffering needs the global route of each net,
 # which a routed database does not give back (RSZ-0074, run 014). New and
@@ -81,6 +83,7 @@ if {$needed} {
     repair_timing -setup -repair_tns 100 -max_passes 10 \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin
+    delay_port_holds
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
