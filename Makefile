@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/concealer.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-.PHONY: ci bench mutants coverage vectors vectors-check model-test signoff own-checks
+.PHONY: ci bench mutants coverage vectors vectors-check model-test signoff own-checks routed-image
 
 # FUNCTION
 bench:
@@ -39,6 +39,11 @@ own-checks: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_cells.tcl
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
 	$(MAKE) scan-shift reset-xcheck netlist-bist DB=$(FINAL_DB)
+
+# The routed layout picture in runs/, from the final database.
+routed-image: $(FINAL_DB)
+	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(FLOW_BUILD)/routed_full.png $(OPENROAD) scripts/save_layout_image.tcl
+	convert $(FLOW_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
 # SIGN-OFF
 # Both run to the end, and either failing fails the target.

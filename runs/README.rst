@@ -157,9 +157,18 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router, first route); 109 after the ECO's second route
      -
+   * - :doc:`018-useful-skew-eco`
+     - GDS, ECO with useful skew and a full route, whole sign-off run
+       (open: slack, hold)
+     - +8.6 (sign-off, SS)
+     - 0 (sign-off)
+     - -1.3 (FF, sign-off, one input path)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,224 cells, 58.0% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 016 is ``routed.png``):
+layout of run 018 is ``routed.png``):
 
 .. image:: placed.png

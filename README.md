@@ -14,17 +14,13 @@ configuration.
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
 freeze) and the die outline locked at 276.86 x 186.03 um. The latest whole
-`signoff` run (`runs/016`) passed every check but `rtl`, which pairs the
-final netlist's registers with the RTL's by name. Synthesis now keeps every
-RTL register's name and flop (`flow/README.rst`, Synthesis), and the rtl
-check passes on the scan netlist of that synthesis and on its routed
-netlist before the ECO (`runs/017`). That run,
-`make signoff` in a clean clone, reached detailed routing with 0
-violations, but stood at -9.8 ps of setup at SS on `blend.write_data`, and
-its ECO route stopped (DRT-1231), then left 109 violations on a second try:
-`make signoff` at the current commit stops at the ECO stage, and there is
-no GDS or whole sign-off run of the new synthesis. The figures below that
-name `runs/016` are of the previous synthesis.
+`signoff` run (`runs/018`, on the synthesis that keeps every RTL register's
+name) passed every check but `slack`: setup is met in every mode and corner
+(+8.6 ps at SS), and hold misses by 1.3 ps at FF on one input path,
+`fill_data[2]`. The ECO now gives a later clock to the flops that miss
+setup by little and routes the whole block again (`flow/README.rst`,
+Repair, routing and ECO), and adds a delay buffer on input paths with
+little hold slack (`flow/tcl/eco_ports.tcl`), which run 019 tests.
 
 ## Targets and results
 
@@ -41,21 +37,21 @@ from placement parasitics unless the run says otherwise.
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 325.2 ps and 70.1 ps at SS, 265.6 and 63.1 at TT, 235.8 and 60.6 at FF (with the 5% late derate 341.5 and 73.6 at SS) | `runs/016`, `make own-checks` | met |
-| `axi_clk` root delay | mean within 30 ps of `clk` | -6.5 ps (SS), -13.0 (TT), -16.6 (FF), routed | `runs/016` | met |
-| global route | no overflow | 0 on every layer, 26.3% of resources; setup +6.7 ps at SS after repair, hold +18.0 ps (SS) and +10.0 ps (FF) | `runs/016`, 7e299ac | met |
-| utilization | 54% at floorplan | 54% at floorplan (run 015, whose core is now frozen), 56.8% routed | `runs/016`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a `signoff` goal, given to the floorplan by `flow/settings.tcl` | `runs/016`, 7e299ac | locked, met |
-| SLVT share | at most 28% of cells | 16.1% of 144,708 cells, routed | `runs/016`, `make own-checks` | met |
-| scan shift | every chain shifts | 17 chains, 1,375 shifts, pass on the routed netlist | `runs/016`, `make own-checks` | met |
-| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/016`, `make own-checks` | met |
-| routing | no violation, open or short | 0 router violations after the route and the ECO; `signoff` routing passes | `runs/016` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/016`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +6.7 ps at SS in func and capture, +7.4 ns in shift; hold +8.0 ps at worst (FF) | `runs/016`, `signoff` | met in run 016; run 017 (new synthesis): -9.8 ps setup at SS after detailed route, extracted, open |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.316 ns at most (SS) against 0.32 ns, 0 pins over; every port buffered | `runs/016`, `signoff` | met |
-| power and IR | static drop within 2.4% at the workload's power | 123.2 mW (TT, workload); drop 1.93% VDD, 2.09% VSS | `runs/016`, `signoff` | met |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/016`, `make own-checks` | met |
-| RTL against the final netlist | `signoff` rtl check passes | scan netlist of run 017: pass, 21,346 of 21,346 registers, 126 outputs and 1,106 macro inputs proved; routed netlist of run 017 before the ECO: pass, 21,467 of 21,467 registers; run 016 (old synthesis): 6,505 of 19,715 registers differed | `runs/017`, a1e27d6 | open until a whole run passes |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 345.5 ps and 71.5 ps at SS, 282.1 and 62.2 at TT, 250.0 and 58.1 at FF (with the 5% late derate 362.8 and 75.0 at SS) | `runs/018`, `make own-checks` | met |
+| `axi_clk` root delay | mean within 30 ps of `clk` | -0.7 ps (SS), -13.4 (TT), -20.6 (FF), routed | `runs/018`, `make own-checks` | met |
+| global route | no overflow | 0 on every layer; setup -25.6 ps at SS after repair (flow constraints, estimated wires), hold +22.1 ps (SS) and +9.9 ps (FF) | `runs/017`, 7e299ac | met (overflow) |
+| utilization | 54% at floorplan | 54% at floorplan (run 015, whose core is now frozen), 58.0% routed | `runs/018`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a `signoff` goal, given to the floorplan by `flow/settings.tcl` | `runs/018`, 7e299ac | locked, met |
+| SLVT share | at most 28% of cells | 19.1% of 146,882 cells, routed | `runs/018`, `make own-checks` | met |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, 1,423 shifts, pass on the routed netlist | `runs/018`, `make own-checks` | met |
+| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/018`, `make own-checks` | met |
+| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/018` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/018`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +8.6 ps at SS in func and capture, +7.42 ns in shift; hold -1.3 ps at FF in every mode on one input path, +8.8 ps at TT, +9.4 ps at SS | `runs/018`, `signoff` | setup met; hold open |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.306 ns at most (SS) against 0.32 ns, 0 pins over; every port buffered | `runs/018`, `signoff` | met |
+| power and IR | static drop within 2.4% at the workload's power | 124.2 mW (TT, workload); drop 1.94% VDD, 2.08% VSS | `runs/018`, `signoff` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/018`, `make own-checks` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items (registers, outputs and macro inputs proved) | `runs/018`, `signoff` | met |
 
 ## Documents
 
@@ -90,11 +86,13 @@ The project needs these tools on the machine, and installs none of them:
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
 | `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (run on run 016's routed database in 4 min 26 s at 4 threads; the kit has one set of extraction rules, so the three SPEF files are the same) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
-| `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone: synthesis to detailed route passed, and it stopped at the ECO stage) |
+| `make routed-image` | `runs/routed.png` from the final database |
+| `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone to detailed route; runs 018 and 019 ran its later stages in clean clones from that routed database) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 28 min 39 s at bd640ea (the last code commit),
-while an rtl check shared the machine: the function branch (model, vectors, bench, mutants) and the flow
+with an empty HOME took 24 min 37 s at 4a19cc2, while an ECO route shared
+the machine (later commits change only the ECO stage, which CI does not
+run, and documents): the function branch (model, vectors, bench, mutants) and the flow
 branch (synthesis, then the quick placement and its checks) run side by side.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
