@@ -166,9 +166,17 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,224 cells, 58.0% (own check)
+   * - :doc:`019-input-hold`
+     - GDS, ECO with input hold buffers, whole sign-off run
+     - +7.9 (sign-off, SS)
+     - 0 (sign-off)
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,230 cells, 58.0% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 018 is ``routed.png``):
+layout of run 019 is ``routed.png``):
 
 .. image:: placed.png
