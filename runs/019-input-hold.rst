@@ -55,9 +55,16 @@ check itself:
     FAIL  slack        54 of 55 items passed, 1420 s
             fail pending/*: nothing fails under the pending row concealer:slack: remove the row
 
-The row was removed, and the same command without ``--record`` (``-j
-12``) was run again on the same database; its verdict is in the README
-and below.
+The row was removed (c4826db), and the same command without ``--record``
+(``-j 12``) was run again on the same database. It ended after 40 minutes:
+
+::
+
+    PASS  slack        54 of 54 items passed, 1332 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS concealer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures below are of both runs, which read the same database.
 
 .. list-table::
    :header-rows: 1

@@ -12,15 +12,15 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The RTL is frozen (`doc/plan.rst`, RTL freeze) and the die outline locked
-at 276.86 x 186.03 um. Run 019 (`runs/019`) took the synthesis that keeps
-every RTL register's name through the ECO to GDS, and its whole `signoff`
-run met every check in every mode and corner: setup +7.9 ps at SS, hold
-+6.0 ps at FF, with the rtl check, DRC, LVS, IR drop and power passing. Its
-first run failed only on the pending row that the met timing had made
-stale; the confirming run, with the row removed, is pending at this commit.
-The one open row is the project's own: the cell count is far above the
-plan's 50,000 (`signoff/pending`).
+The design is **signed off**: `signoff` ended `SIGNOFF PASS concealer: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` on the
+final database of run 019 (`runs/019`, 40 minutes at 12 threads, at
+c4826db). The RTL is frozen (`doc/plan.rst`, RTL freeze) and the die
+outline locked at 276.86 x 186.03 um. Run 019 took the synthesis that keeps
+every RTL register's name through the ECO to GDS: setup +7.9 ps at SS and
+hold +6.0 ps at FF, TNS 0 in every mode and corner, with the rtl check, DRC,
+LVS, IR drop and power passing. The one open row is the project's own: the
+cell count is far above the plan's 50,000 (`signoff/pending`).
 
 ## Targets and results
 
@@ -90,9 +90,8 @@ The project needs these tools on the machine, and installs none of them:
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone to detailed route; runs 018 and 019 ran its later stages in clean clones from that routed database) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 24 min 37 s at 4a19cc2, while an ECO route shared
-the machine (later commits change only the ECO stage, which CI does not
-run, and documents): the function branch (model, vectors, bench, mutants) and the flow
+with an empty HOME took 22 min 47 s at c4826db, while a sign-off run
+shared the machine: the function branch (model, vectors, bench, mutants) and the flow
 branch (synthesis, then the quick placement and its checks) run side by side.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
