@@ -84,7 +84,7 @@ The project needs these tools on the machine, and installs none of them:
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (run on run 019's final database in 4 min 13 s at 4 threads; the kit has one set of extraction rules, so the three SPEF files are the same) |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (run on run 019's final database in 4 min 13 s at 4 threads; the kit has one set of extraction rules, so the three SPEF files are the same but for their date line) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
 | `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone to detailed route; runs 018 and 019 ran its later stages in clean clones from that routed database) |
