@@ -79,3 +79,9 @@ fakeram7_64x28 = 1.0
 figure = "block_lane_cycles"
 value = "bench_block_cycles * bench_lanes"
 max = 4096                      # 512 cycles a block at eight lanes, in proportion at other counts
+
+# DIE OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 51503
+max = 51505                     # 276.86 x 186.03 um, 3:2 at 54% utilization of the frozen RTL's scan netlist

@@ -76,10 +76,3 @@ reason = "no writable register field lies above bit 15, so write data bits 31:16
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY (interface specification, registers)"
-
-# DIE OUTLINE
-# Locked at RTL freeze: 276.86 x 186.03 um (doc/plan.rst, RTL freeze).
-[[goal]]
-figure = "die_area_um2"
-min = 51503
-max = 51505
