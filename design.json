@@ -7,7 +7,6 @@
     "rtl/blender.sv",
     "rtl/block_ctrl.sv",
     "rtl/cand_gen.sv",
-    "rtl/clock_gate.sv",
     "rtl/concealer.sv",
     "rtl/fill_unit.sv",
     "rtl/filter_coefficients.sv",

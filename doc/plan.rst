@@ -62,9 +62,9 @@ Units
      - ``mbist``
      - March C- on all 13 macros, start toggle, refusal
    * - wrappers
-     - ``sram_bank``, ``sram_acc``, ``sram_vec``, ``clock_gate``,
-       ``reset_sync``
-     - macros with their BIST mux, ICG cell, reset synchronizers
+     - ``sram_bank``, ``sram_acc``, ``sram_vec``, ``reset_sync``
+     - macros with their BIST mux, reset synchronizers; the clock gates are
+       ICG cells that synthesis inserts, with no RTL wrapper
 
 Block schedule
 --------------
