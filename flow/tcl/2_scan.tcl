@@ -13,7 +13,6 @@ link_design concealer
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
-set test_mode [$block findNet test_mode]
 
 # SYNCHRONIZER FLOPS
 # The two stages behind each reset pin stay plain flops, because no chain may
@@ -82,7 +81,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# Synthesis ties SE low. test_mode opens every gate in capture and shift.
+# Synthesis ties SE low. scan_en drives it instead, so every gate is open
+# while the chains shift, and in capture (scan_en low) each gate works on its
+# own enable, which is then observed by the capture and timed in that mode.
 set gates 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -94,7 +95,7 @@ foreach inst [$block getInsts] {
     }
     set enable_pin [$inst findITerm SE]
     $enable_pin disconnect
-    $enable_pin connect $test_mode
+    $enable_pin connect $scan_enable
     incr gates
 }
 
@@ -123,7 +124,7 @@ foreach name $kept {
     puts $report "  $name"
 }
 close $report
-puts "scan: $swapped flops swapped, $gates clock gates on test_mode, [llength $kept] flops kept plain"
+puts "scan: $swapped flops swapped, $gates clock gates on scan_en, [llength $kept] flops kept plain"
 
 write_db $flow_build/02_scan.odb
 write_verilog $flow_build/02_scan.v
