@@ -46,9 +46,18 @@ routed-image: $(FINAL_DB)
 	convert $(FLOW_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
 # SIGN-OFF
-# Both run to the end, and either failing fails the target.
+# Once the GDS is built, the own checks (FLOW_THREADS threads) and `signoff
+# run` (SIGNOFF_THREADS threads) go side by side. Both run to the end, and
+# either failing fails the target.
 signoff: flow-gds
-	status=0; $(MAKE) -k own-checks || status=1; $(SIGNOFF) || status=1; exit $$status
+	$(MAKE) -k -j 2 --output-sync=target signoff-own signoff-tool
+
+.PHONY: signoff-own signoff-tool
+signoff-own:
+	$(MAKE) -k own-checks
+
+signoff-tool:
+	$(SIGNOFF)
 
 # CI
 # Two branches side by side: function (model, vectors, bench, mutants), and
