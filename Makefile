@@ -60,7 +60,8 @@ signoff-tool:
 	$(SIGNOFF)
 
 # CI
-# Two branches side by side: function (model, vectors, bench, mutants), and
+# Two branches side by side: function (model, vectors, bench, mutants,
+# coverage), and
 # the flow through a quick placement in a build folder of its own, with its
 # checks and the early sign-off of the placed database. The quick placement
 # (flow/tcl/5_place.tcl) is neither timing- nor routability-driven and skips
@@ -70,7 +71,7 @@ ci:
 
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) -j 1 model-test vectors-check bench mutants
+	$(MAKE) -j 1 model-test vectors-check bench mutants coverage
 
 ci-flow:
 	$(MAKE) -j 1 flow-ci FLOW_BUILD=build/flow_ci PLACE_EFFORT=quick

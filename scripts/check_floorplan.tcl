@@ -369,6 +369,57 @@ if {$stage ne "floorplan"} {
     }
 }
 
+# CLOCK GATE TEST ENABLE
+# Every gate, clones and ECO cells included, must open on scan_en alone.
+proc source_port {net} {
+    for {set hop 0} {$hop < 64} {incr hop} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                return ""
+            }
+            set next [[$inst findITerm A] getNet]
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+set gates 0
+set gate_misses 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    set port [expr {$net eq "NULL" ? "" : [source_port $net]}]
+    if {$port ne "scan_en"} {
+        if {[incr gate_misses] <= 10} {
+            puts "  [$inst getName] SE from [expr {$port eq {} ? {no port} : $port}]"
+        }
+    }
+}
+if {$gates == 0} {
+    fail "no clock gates found"
+} elseif {$gate_misses} {
+    fail "$gate_misses of $gates clock gates do not take SE from scan_en"
+} else {
+    pass "$gates clock gates take SE from scan_en"
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1

@@ -79,7 +79,7 @@ The project needs these tools on the machine, and installs none of them:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
+| `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, coverage; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
