@@ -140,6 +140,15 @@ Ports
 ``s_axi_awprot`` and ``s_axi_arprot`` are not provided, since every access
 is treated alike. ``scan_out`` is driven low until scan is inserted.
 
+In scan test ``test_mode`` stays at 1 throughout, which holds both
+synchronized resets inactive. With ``scan_en`` at 1 the chains shift at up
+to 100 MHz and every clock gate is open. With ``scan_en`` at 0 each clock
+gate follows its functional enable, and capture is launch-off-capture at
+the functional clocks. ``scan_en`` must change only while both clocks are
+idle low, with at least one shift period (10 ns) from the last shift edge
+to the launch pulse and from the capture pulse to the next shift edge,
+because every timed mode holds ``scan_en`` constant.
+
 Descriptors
 -----------
 

@@ -287,7 +287,8 @@ assertion as well as release, so no asynchronous edge reaches a port or a
 register. The synchronized reset acts synchronously on every other
 register, which keeps them scan-replaceable, and forces every stream ready
 and valid low. In ``capture`` and ``shift``, ``test_mode`` forces the
-synchronized resets inactive and the clock gates open.
+synchronized resets inactive, and ``scan_en`` opens the clock gates in
+``shift``.
 
 Clock tree
 ^^^^^^^^^^
@@ -419,9 +420,17 @@ Test
   location, with no chain mixing clocks or ending on a synchronizer's
   first stage. Flops are mapped to DFFHQN and swapped to SDFH after
   synthesis, so chains invert.
-- Clock gates for datapath registers without reset are ICG cells with SE
-  tied to ``test_mode``. A register with a synchronous reset is never
-  gated that way, because the gate would block the reset edge.
+- Clock gates for datapath registers without reset are ICG cells that
+  synthesis inserts, with SE on ``scan_en``. Every gate is open while the
+  chains shift, and in capture each gate follows its functional enable, so
+  the enable logic is captured and timed in the ``capture`` mode. The
+  gates that the clock tree clones share the original's SE net. A register
+  with a synchronous reset is never gated that way, because the gate would
+  block the reset edge.
+- Capture is launch-off-capture at the functional clocks. ``scan_en``
+  changes only with both clocks idle low and a shift period on either
+  side (interface specification, ports), since every timed mode holds it
+  constant.
 - The memory BIST runs March C- on all 13 macros in parallel, reports
   pass and fail a macro, and is shown in the testbench on RTL and on the
   final netlist, with one run that plants a stuck bit in a macro model.
@@ -444,15 +453,17 @@ Timing rules
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7e299ac (the last change to ``rtl/``; the
-bench and model have changed since, the RTL has not). The first full pass
+The RTL is frozen as of commit 7e299ac (the last change to a module that
+synthesis reads; the bench and model have changed since, the RTL has not).
+Later, ``rtl/clock_gate.sv``, which no module instantiated, was removed,
+and run 020's synthesized netlist equals run 019's byte for byte. The first full pass
 (``runs/015``) called for no RTL change: after the separate mapping of the
 filter lanes, setup closes in the flow, and the misses it left are in the
 flow, the grid or open sign-off items (signoff/pending).
 
 The die outline is locked with it: 276.86 x 186.03 um, 51,504 um2, with
-the core at 272.54 x 181.71 um inside a 2.16 um margin. It stands in
-signoff/concealer.toml as a goal on ``die_area_um2``, and flow/settings.tcl
+the core at 272.54 x 181.71 um inside a 2.16 um margin. It stands in the
+locked limits as a goal on ``die_area_um2``, and flow/settings.tcl
 gives the core size to the floorplan, so that a change in the netlist's
 area no longer moves the outline (a trial synthesis in ``runs/016`` would
 have shrunk it to 276.37 x 185.76 um).
