@@ -174,6 +174,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,230 cells, 58.0% (own check)
+   * - :doc:`021-eco-guards`
+     - checks only (ECO on bad copies of run 019's routed database)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
