@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/concealer.toml
