@@ -74,14 +74,24 @@ dict for {corner values} $before {
     }
 }
 
+# Setup is repaired to a margin, because sign-off times one corner a session
+# and takes the port budgets from its own reference register, so its slack
+# at an input differed from the flow's by 10 ps in run 018.
+set eco_setup_margin 8.0
+
 if {$needed} {
     remove_fillers
     set old [instance_states]
     global_route -start_incremental
     delay_late_captures
     repair_design
-    repair_timing -setup -repair_tns 100 -max_passes 10 \
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    set eco_skew_setup $eco_skew_retry
+    if {[delay_late_captures]} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
+            -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
     delay_port_holds
     set locked {}

@@ -14,18 +14,23 @@
 # eco_skew_latest (late, derated, at the slow corner), and hangs them on a
 # new clock buffer below their leaf driver, one buffer for each leaf net.
 # The buffer's delay moves their capture edge later at every corner. The
-# last bound keeps them under the tree's latest arrival (344 ps at SS, 361 ps
-# derated, in the tree stage's report of run 017), so that insertion and
-# skew do not grow.
+# last bound keeps them under the tree's latest arrival, so that insertion
+# and skew do not grow.
 #
 # The buffer is an RVT BUFx12f, about 28 ps at SS with ten flops. On the
 # routed database of run 017 an SLVT one, about 14 ps, took the worst
 # endpoint only from -9.8 ps to -0.2 ps, since the leaf driver sped up by
 # the load it lost.
 set eco_skew_setup 20.0
+# After the repair a second pass takes the flops still under eco_skew_retry,
+# with the same bounds, since one buffer gave fill.holding only 15.5 ps of
+# its 15.8 ps miss in run 020 and sizing could not recover the rest.
+set eco_skew_retry 5.0
 set eco_skew_hold 30.0
 set eco_skew_output 100.0
-set eco_skew_latest 325.0
+# A buffer adds at most about 28 ps, so a flop clocked by 335 ps stays under
+# the tree's latest arrival (362 ps derated in the tree stage of run 020).
+set eco_skew_latest 335.0
 set eco_skew_master BUFx12f_ASAP7_75t_R
 
 proc instance_pin {sta_inst port} {
