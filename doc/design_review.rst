@@ -174,3 +174,72 @@ Second review
        mapping and read counts say so.
      - ``workload`` (random vector phases, so chroma runs start at every
        word, though how often each start word occurs was not counted)
+
+Clock gate test enable
+----------------------
+
+Moving every clock gate's SE from ``test_mode`` to ``scan_en`` changes the
+test architecture, so the change was reviewed once against the
+requirements and the plan alone. The review accepted it with conditions.
+Its findings and what was done about each follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - With SE on ``test_mode`` every gate is open in capture, so no
+       capture observes a gate's enable logic, its latch or the hold of
+       its registers.
+     - serious
+     - SE on ``scan_en`` for every gate and clone (flow/tcl/2_scan.tcl).
+       A gated flop must hold in capture when its enable is low.
+     - ``make capture-gate`` on the routed netlist; it fails on run 019's
+       netlist, where SE was on ``test_mode``
+   * - 18
+     - Clock-gating setup and hold at ENA now count in ``capture`` at the
+       functional clocks, against each clone's own clock arrival.
+     - moderate
+     - No constraint disables clock-gating checks in any mode.
+     - ``signoff`` timing of ``capture`` at SS, TT and FF
+   * - 19
+     - Every timed mode holds ``scan_en`` constant, so its fall before the
+       launch pulse is never timed, and the flow bounds it by a
+       ``set_max_delay`` of 8 ns.
+     - moderate
+     - The interface specification states launch-off-capture, with
+       ``scan_en`` changing only while both clocks are idle and a shift
+       period on either side of capture. Timing ``scan_en`` as an input
+       of the ``shift`` mode was proposed and not done: it stays open.
+     - not covered (open)
+   * - 20
+     - At the start of shift the gates' enables are unknown, and a gate
+       whose output went unknown would corrupt its chain segment.
+     - moderate
+     - With SE high the gate passes the clock whatever ENA is.
+     - ``make test-xcheck`` (four-state, shift from an unknown state)
+   * - 21
+     - In capture the macros' read data are unknown, and an enable cone
+       fed by them could make a gate's output unknown, and with it the
+       capture of its whole group.
+     - moderate
+     - To be shown absent, or else handled in the test protocol.
+     - ``make test-xcheck`` (four-state capture with unwritten macros)
+   * - 22
+     - A clone made by the tree or a cell added by an ECO could take SE
+       from another net.
+     - minor
+     - scripts/check_floorplan.tcl traces every ICG's SE through buffers
+       to the ``scan_en`` port.
+     - ``make flow-check`` in CI (placed) and ``make own-checks`` (routed)
+   * - 23
+     - The memory BIST on the netlist must run with the gates working.
+     - minor
+     - The testbench ties ``test_mode`` and ``scan_en`` low, and so does
+       the netlist BIST run that uses it.
+     - ``make netlist-bist``
