@@ -1,9 +1,9 @@
 CHECKS_BUILD ?= build/checks
 
-.PHONY: scan-shift reset-xcheck netlist-bist
+.PHONY: scan-shift reset-xcheck netlist-bist capture-gate
 
 # NETLIST SIMULATIONS
-scan-shift reset-xcheck netlist-bist: DB ?= build/flow/09_final.odb
+scan-shift reset-xcheck netlist-bist capture-gate: DB ?= build/flow/09_final.odb
 
 scan-shift:
 	scripts/scan_shift.sh $(DB) $(CHECKS_BUILD)/scan_shift
@@ -13,3 +13,17 @@ reset-xcheck:
 
 netlist-bist:
 	scripts/netlist_bist.sh $(DB) $(CHECKS_BUILD)/netlist_bist
+
+capture-gate:
+	scripts/capture_gate.sh $(DB) $(CHECKS_BUILD)/capture_gate
+
+# HAND-OFF IR DROP
+# Static drop on each rail at 1.25 times the power of the workload run,
+# against 3% of the supply. IR_SPEF and IR_ACTIVITY take a routed TT SPEF
+# and a workload SAIF made before, else the script extracts and simulates.
+.PHONY: ir-peak
+ir-peak: DB ?= build/flow/09_final.odb
+ir-peak: IR_IMAGES ?= $(CHECKS_BUILD)/ir_peak/drop
+
+ir-peak:
+	IR_SPEF=$(IR_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) scripts/ir_peak.sh $(DB) $(CHECKS_BUILD)/ir_peak $(IR_IMAGES)
