@@ -573,6 +573,28 @@ accumulator and 4.48% on VSS at the cost store. Trials on its placement
   pad's strips run on along its column to within 1.2 um of the next bump,
   and M8 is 2.0 um wide at 1.0 um spacing.
 
+The hand-off figure is the static drop at 1.25 times peak power against 3%
+of the supply (21 mV), from ``make ir-peak`` (scripts/ir_peak.sh). Peak
+power is taken from the testbench's ``workload`` run, which is close to
+the peak case but not the same:
+
+- Every block has eight distinct valid candidates (the case's generator
+  redraws a block until all eight survive pruning), the fill port has no
+  gaps, the output is never held, and both engines blend in every block
+  (20 of 32 blocks split their hypotheses two and two, 12 three and one).
+- The quarter-sample phases follow from random vectors around a true
+  motion, so they are not uniform: 35% of the blended hypotheses are
+  whole-sample horizontally, against 25% for random phases. Whole-sample
+  hypotheses switch fewer filter taps, so the workload's power is, if
+  anything, below the peak.
+- The activity is taken from the run's steady part, from the fourth
+  trailer on, which leaves out reset and the first window fill but keeps
+  one new-run start (a 2160p row has one in 240 blocks).
+
+A case with uniform phases would need a case argument in the testbench,
+which holds its twelve runs. It was not added, so the peak figure rests on
+the workload run as described.
+
 Test
 ----
 
