@@ -584,9 +584,9 @@ the peak case but not the same:
   (20 of 32 blocks split their hypotheses two and two, 12 three and one).
 - The quarter-sample phases follow from random vectors around a true
   motion, so they are not uniform: 35% of the blended hypotheses are
-  whole-sample horizontally, against 25% for random phases. Whole-sample
-  hypotheses switch fewer filter taps, so the workload's power is, if
-  anything, below the peak.
+  whole-sample horizontally, against 25% for random phases. A whole-sample
+  hypothesis multiplies most taps by zero, so the workload may draw less
+  than the peak. The difference was not measured.
 - The activity is taken from the run's steady part, from the fourth
   trailer on, which leaves out reset and the first window fill but keeps
   one new-run start (a 2160p row has one in 240 blocks).
