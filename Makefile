@@ -39,7 +39,7 @@ own-checks: $(FINAL_DB)
 	CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_cells.tcl
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
-	$(MAKE) scan-shift reset-xcheck netlist-bist DB=$(FINAL_DB)
+	$(MAKE) scan-shift reset-xcheck netlist-bist capture-gate DB=$(FINAL_DB)
 
 # The routed layout picture in runs/, from the final database.
 routed-image: $(FINAL_DB)
