@@ -47,10 +47,10 @@ routed-image: $(FINAL_DB)
 	convert $(FLOW_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
 # SIGN-OFF
-# Once the GDS is built, the own checks (FLOW_THREADS threads) and `signoff
-# run` (SIGNOFF_THREADS threads) go side by side. Both run to the end, and
-# either failing fails the target.
-signoff: flow-gds
+# Once the GDS and the hand-off views are built, the own checks (FLOW_THREADS
+# threads) and `signoff run` (SIGNOFF_THREADS threads) go side by side. Both
+# run to the end, and either failing fails the target.
+signoff: flow-gds flow-views
 	$(MAKE) -k -j 2 --output-sync=target signoff-own signoff-tool
 
 .PHONY: signoff-own signoff-tool

@@ -76,3 +76,17 @@ reason = "no writable register field lies above bit 15, so write data bits 31:16
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY (interface specification, registers)"
+
+# HAND-OFF VIEWS
+# views/ holds what `make flow-views` writes, for the SoC top.
+[[rebuilt]]
+committed = "views/concealer.lef"
+built = "$flow/views/concealer.lef"
+
+[[rebuilt]]
+committed = "views/concealer_*.lib"
+built = "$flow/views/concealer_*.lib"
+
+[[rebuilt]]
+committed = "views/concealer_*.sdc"
+built = "$flow/views/concealer_*.sdc"
