@@ -35,11 +35,19 @@ vectors-check:
 # What signoff does not measure, on the routed database.
 FINAL_DB = $(FLOW_BUILD)/09_final.odb
 
-own-checks: $(FINAL_DB)
+# Each check is a target of its own, so that make -k runs every one of them
+# after a failure.
+.PHONY: own-floorplan own-cells own-clock-tree
+own-checks: own-floorplan own-cells own-clock-tree scan-shift reset-xcheck netlist-bist capture-gate
+
+own-floorplan: $(FINAL_DB)
 	CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+own-cells: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_cells.tcl
+
+own-clock-tree: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
-	$(MAKE) scan-shift reset-xcheck netlist-bist capture-gate DB=$(FINAL_DB)
 
 # The routed layout picture in runs/, from the final database.
 routed-image: $(FINAL_DB)

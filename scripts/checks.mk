@@ -3,7 +3,7 @@ CHECKS_BUILD ?= build/checks
 .PHONY: scan-shift reset-xcheck netlist-bist capture-gate
 
 # NETLIST SIMULATIONS
-scan-shift reset-xcheck netlist-bist capture-gate: DB ?= build/flow/09_final.odb
+scan-shift reset-xcheck netlist-bist capture-gate: DB ?= $(FLOW_BUILD)/09_final.odb
 
 scan-shift:
 	scripts/scan_shift.sh $(DB) $(CHECKS_BUILD)/scan_shift
@@ -22,7 +22,7 @@ capture-gate:
 # against 3% of the supply. IR_SPEF and IR_ACTIVITY take a routed TT SPEF
 # and a workload SAIF made before, else the script extracts and simulates.
 .PHONY: ir-peak
-ir-peak: DB ?= build/flow/09_final.odb
+ir-peak: DB ?= $(FLOW_BUILD)/09_final.odb
 ir-peak: IR_IMAGES ?= $(CHECKS_BUILD)/ir_peak/drop
 
 ir-peak:
