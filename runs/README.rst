@@ -174,6 +174,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,230 cells, 58.0% (own check)
+   * - :doc:`020-clean-make-signoff`
+     - sign-off (clean clone, two invocations); clocks fail
+     - +8.6 (SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,324 cells, 58.2% (own check)
    * - :doc:`021-eco-guards`
      - checks only (ECO on bad copies of run 019's routed database)
      -
