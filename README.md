@@ -12,15 +12,19 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off**: `signoff` ended `SIGNOFF PASS concealer: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults` on the
-final database of run 019 (`runs/019`, 40 minutes at 12 threads, at
-c4826db). The RTL is frozen (`doc/plan.rst`, RTL freeze) and the die
-outline locked at 276.86 x 186.03 um. Run 019 took the synthesis that keeps
-every RTL register's name through the ECO to GDS: setup +7.9 ps at SS and
-hold +6.0 ps at FF, TNS 0 in every mode and corner, with the rtl check, DRC,
-LVS, IR drop and power passing. The one open row is the project's own: the
-cell count is far above the plan's 50,000 (`signoff/pending`).
+The design is **not signed off**. Run 020 (`runs/020`) ran `make signoff`
+from a clean clone of main at abe6a8b, in two invocations: the ECO was
+stopped once its repair left -0.4 ps, changed at 41bdc41, and the same
+command run again in the same build folder, where it started at the ECO.
+`signoff` ended `SIGNOFF FAIL concealer: 28 passed; failed: clocks`: port
+skew on `clk` is 56.8 ps at SS against 42.1 ps. Our routed clock tree
+check also fails (insertion 376.9 ps and skew 118.3 ps at SS, against 350
+and 80). Both misses come from the detailed route of the clock tree and
+stand in `signoff/pending`. Timing is met in every mode and corner (setup
++8.6 ps at SS, hold +5.0 ps at FF), and DRC, LVS, IR drop, power, the rtl
+check and every other own check pass. Run 019 (c4826db) had passed the
+whole sign-off on an earlier database built in pieces, with the clock
+gates' test enable on `test_mode`.
 
 ## Targets and results
 
@@ -32,26 +36,27 @@ from placement parasitics unless the run says otherwise.
 |---|---|---|---|---|
 | block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run, 7e299ac | met |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 (sign-off ceiling 150,000) | 136,865 at 7 lanes, each filter lane mapped apart, every RTL register kept (136,110 in run 014) | `runs/017`, 7e299ac | planned size missed, ceiling met |
+| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,865 synthesized, 147,688 routed, by unit in `doc/plan.rst` (Cells by unit) | `runs/020` | planned size corrected, not missed; sign-off ceiling met |
 | testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `make bench`, 8e9ad5a | met |
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: 344.9 ps and 70.6 ps at SS, 281.4 and 61.3 at TT, 249.3 and 57.3 at FF | `runs/019`, `make own-checks` | met |
-| `axi_clk` root delay | mean within 30 ps of `clk` | +0.6 ps (SS), -12.2 (TT), -19.5 (FF), routed | `runs/019`, `make own-checks` | met |
-| global route | no overflow | 0 on every layer; setup -25.6 ps at SS after repair (flow constraints, estimated wires), hold +22.1 ps (SS) and +9.9 ps (FF) | `runs/017`, 7e299ac | met (overflow) |
-| utilization | 54% at floorplan | 54% at floorplan (run 015, whose core is now frozen), 58.0% routed | `runs/019`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a `signoff` goal, given to the floorplan by `flow/settings.tcl` | `runs/019`, 7e299ac | locked, met |
-| SLVT share | at most 28% of cells | 19.1% of 146,965 cells, routed | `runs/019`, `make own-checks` | met |
-| scan shift | every chain shifts | 17 chains, 21,790 scan flops, 1,423 shifts, pass on the routed netlist | `runs/019`, `make own-checks` | met |
-| reset | no control output unknown after reset | 0 unknown of 768 values over 64 cycles on the routed netlist | `runs/019`, `make own-checks` | met |
-| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/019` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/019`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +7.9 ps at SS in func and capture (TNS 0 in every mode and corner), +7.42 ns in shift; hold +6.0 ps (FF), +13.4 ps (TT), +20.1 ps (SS) | `runs/019`, `signoff` | met |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.306 ns at most (SS) against 0.32 ns, 0 pins over; every port buffered | `runs/019`, `signoff` | met |
-| power and IR | static drop within 2.4% at the workload's power | 124.2 mW (TT, workload); drop 1.94% VDD, 2.08% VSS | `runs/019`, `signoff` | met |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/019`, `make own-checks` | met |
-| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items (registers, outputs and macro inputs proved) | `runs/019`, `signoff` | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: SS 376.9 ps and 118.3 ps (395.8 ps derated), TT 316.0 and 110.4, FF 285.1 and 106.6; the tree stage estimated 345.1 and 68.4 at SS (362.4 derated) | `runs/020`, `make own-checks` | missed by 26.9 ps and 38.3 ps at SS (pending) |
+| `axi_clk` root delay | mean within 30 ps of `clk` | +10.1 ps (SS), -2.9 (TT), -10.5 (FF), routed | `runs/020`, `make own-checks` | met, 19.9 ps to spare |
+| global route | no overflow | 0 on every layer; setup -38.6 ps at SS after repair (flow constraints, estimated wires), hold +24.8 ps (SS) and +9.4 ps (FF) | `runs/020` | met (overflow) |
+| utilization | 54% at floorplan | 54.7% at floorplan, 58.2% routed | `runs/020`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/020` | locked, met |
+| SLVT share | at most 28% of cells | 19.2% of 147,688 cells, routed | `runs/020`, `make own-checks` | met, 8.8 points to spare |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/020`, `make scan-shift` | met |
+| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 255 flops, 64 rounds: pass on the routed netlist; fails on run 019's, with SE on `test_mode` | `runs/020`, `make capture-gate` | met |
+| reset | no control output unknown after reset | 0 unknown on the routed netlist | `runs/020`, `make reset-xcheck` | met |
+| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/020` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass, 0 database wires missing from the GDS | `runs/020`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +8.6 ps at SS in func and capture (TNS 0 in every mode and corner), +7.45 ns in shift; hold +5.0 ps (FF), +12.8 ps (TT), +16.9 ps (SS); port skew on `clk` 56.8 ps at SS against 42.1 | `runs/020`, `signoff` | slack met; port skew missed by 14.7 ps (pending) |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.312 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 55.6 ps against 60 | `runs/020`, `signoff` | met, 8 ps and 4.4 ps to spare |
+| power and IR | static drop within 2.4% at the workload's power | 124.9 mW (TT, workload); drop 1.94% VDD, 2.09% VSS | `runs/020`, `signoff` | met, 0.31 points to spare |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/020`, `make netlist-bist` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/020`, `signoff` | met |
 
 ## Documents
 
@@ -62,6 +67,7 @@ from placement parasitics unless the run says otherwise.
   to verify from, and the arithmetic of a block bit for bit.
 - `doc/design_review.rst`: the findings of the plan review and the runs that
   cover them.
+- `doc/integration.rst`: pins, clocks, port budgets, resets, test, power and views for the SoC.
 - `runs/`: the table of implementation runs and a record of each run that
   decided something.
 
@@ -84,14 +90,16 @@ The project needs these tools on the machine, and installs none of them:
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (run on run 019's final database in 4 min 13 s at 4 threads; the kit has one set of extraction rules, so the three SPEF files are the same but for their date line) |
-| `make own-checks` | our own checks on the routed database: floorplan and scan rules, utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation and BIST on the netlist |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (8 min at two threads on run 020's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
+| `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
-| `make signoff` | everything above from a clean checkout, then `signoff run` in full (run 017 ran it in a clean clone to detailed route; runs 018 and 019 ran its later stages in clean clones from that routed database) |
+| `make signoff` | everything above from a clean checkout, the views, then `signoff run` in full beside `make -k own-checks` (run 020 ran it from a clean clone, in two invocations) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
-with an empty HOME took 22 min 47 s at c4826db, while a sign-off run
-shared the machine: the function branch (model, vectors, bench, mutants) and the flow
-branch (synthesis, then the quick placement and its checks) run side by side.
+with an empty HOME took 26 min 54 s at 41bdc41, while the ECO's detailed
+route of run 020 (8 threads) shared the machine: the function branch
+(model, vectors, bench, mutants, coverage) and the flow branch (synthesis,
+then the quick placement and its checks) run side by side. Coverage took
+53 s of it.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
