@@ -1,0 +1,813 @@
+Concealer integration
+=====================
+
+The concealer is one flat hard block in ASAP7, 276.86 x 186.03 um, with
+13 SRAM macros inside. It runs on ``clk`` at 1.188 GHz (841.75 ps) and
+serves its AXI4-Lite registers on ``axi_clk`` at half that rate. Its
+streams enter on the west edge, the concealed output leaves on the east
+edge, and the register port, the test ports, the clocks and the resets are
+on the south edge. The north edge carries no pin. The package lands 24
+supply bumps on the block's own M9 pads. This note gives what the SoC
+needs to place, clock, constrain, power and test the block. Ports,
+registers and stream formats are specified in the interface note
+(Concealer interface), and the reasons behind the floorplan, clock tree
+and grid in the plan (Concealer plan).
+
+Figures come from two full builds, and each names its run and the check
+that made it (``signoff`` for the sign-off command, own checks for
+``make own-checks``). Run 020 is the current design, in which the clock
+gates take SE from ``scan_en``. Its sign-off ended SIGNOFF FAIL on one
+check, ``clocks``, because the registers on the ``clk`` port paths spread
+further from the mean than allowed (see Port budgets). Timing passes in
+every mode and corner, with a worst setup slack of +8.6 ps at SS and a
+worst hold slack of +5.0 ps at FF (run 020, ``signoff``). Run 019 had SE
+on ``test_mode`` and met every sign-off limit. It was built with the same
+floorplan and clock tree scripts, and its clock figures are kept below,
+labelled as run 019, because they are the last that met their limits.
+
+Placement
+---------
+
+The block is placed unrotated (R0). Two things fix its place in the SoC:
+
+- ``clk`` is 2.4 um from the south-west corner, where the SoC clock spine
+  ends.
+- The package bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um from
+  the block's lower-left corner, VDD where i + j is even. The block's
+  origin must therefore sit 25 um west and 25 um south of a VDD bump.
+
+The abstract (``views/concealer.lef``) obstructs the outline on M1 to M9
+except around the pins and pads, so no SoC wire crosses the block.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.192 um shapes on the die boundary, on M4 on the
+west and east edges and on M5 on the south edge. Positions are pin centres
+in um, from the die's south edge (west, east) or its west edge (south), as
+read from run 020's abstract, whose pins are the same as run 019's. On
+the west and east edges each bus runs from its highest bit at the south
+end to bit 0 at the north end. On the south edge bit 0 is at the west
+end.
+
+.. list-table:: West edge, M4
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - ports
+     - dir
+     - from
+     - to
+     - pins
+   * - ``nbr_valid``, ``nbr_ready``, ``nbr_last``
+     - in, out, in
+     - 4.43
+     - 5.48
+     - 3
+   * - ``nbr_data[79:0]``
+     - in
+     - 6.01
+     - 76.28
+     - 80
+   * - ``desc_valid``, ``desc_ready``, ``desc_last``
+     - in, out, in
+     - 76.81
+     - 77.87
+     - 3
+   * - ``desc_data[63:0]``
+     - in
+     - 78.40
+     - 112.09
+     - 64
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 112.62
+     - 113.15
+     - 2
+   * - ``fill_data[127:0]``
+     - in
+     - 113.68
+     - 181.60
+     - 128
+
+West pins are 0.53 um apart. The vector and cost stores sit flush with the
+west edge, so ``nbr_data`` skips 11.92 to 26.46 um and 32.32 to 46.86 um.
+
+.. list-table:: East edge, M4
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - ports
+     - dir
+     - from
+     - to
+     - pins
+   * - ``out_valid``, ``out_ready``, ``out_last``
+     - out, in, out
+     - 4.62
+     - 6.44
+     - 3
+   * - ``out_data[79:0]``
+     - out
+     - 7.36
+     - 151.40
+     - 80
+
+East pins are 0.91 um apart. They skip 67.55 to 104.46 um and 109.02 to
+145.93 um, and stop at 151.40 um, because the three accumulators are
+flush with the east edge.
+
+.. list-table:: South edge, M5
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - ports
+     - dir
+     - from
+     - to
+     - pins
+   * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - in
+     - 2.41
+     - 3.90
+     - 4
+   * - ``scan_en``
+     - in
+     - 7.98
+     -
+     - 1
+   * - ``scan_in[0:16]``
+     - in
+     - 11.58
+     - 69.47
+     - 17
+   * - ``scan_out[0:16]``
+     - out
+     - 73.12
+     - 131.00
+     - 17
+   * - ``test_mode``
+     - in
+     - 134.60
+     -
+     - 1
+   * - ``s_axi_araddr[0:11]``, ``s_axi_arready``, ``s_axi_arvalid``
+     - in, out, in
+     - 141.04
+     - 157.26
+     - 14
+   * - ``s_axi_awaddr[0:11]``, ``s_axi_awready``, ``s_axi_awvalid``
+     - in, out, in
+     - 158.51
+     - 174.73
+     - 14
+   * - ``s_axi_bready``, ``s_axi_bresp[0:1]``, ``s_axi_bvalid``
+     - in, out, out
+     - 175.98
+     - 179.72
+     - 4
+   * - ``s_axi_rdata[0:31]``, ``s_axi_rready``, ``s_axi_rresp[0:1]``,
+       ``s_axi_rvalid``
+     - out, in, out, out
+     - 180.97
+     - 224.65
+     - 36
+   * - ``s_axi_wdata[0:31]``, ``s_axi_wready``, ``s_axi_wstrb[0:3]``,
+       ``s_axi_wvalid``
+     - in, out, in, in
+     - 225.90
+     - 272.08
+     - 38
+
+The clock and reset pins are about 0.5 um apart, the test pins 3.6 um and
+the register pins 1.25 um. The pin order follows the port table of the
+plan (Concealer plan, Floorplan) and is written by
+``flow/tcl/3_floorplan.tcl``, which spreads each group evenly over the
+stretches of its edge that no flush macro covers.
+
+Clocks
+------
+
+``clk`` and ``axi_clk`` come from one source. Every rising edge of
+``axi_clk`` must meet a rising edge of ``clk`` at the pins, because the
+paths between the two domains are timed as ordinary synchronous paths with
+no synchronizer. The block's constraints drive both pins through a
+BUFx2_ASAP7_75t_R, so the SoC drives them at least that hard.
+
+``axi_clk`` has a short tree whose mean insertion is matched to that of
+``clk``. The specification limits insertion to 350 ps and skew to 80 ps at
+every corner, judged on the nominal arrival (the late arrival with the 5%
+OCV derate taken off). For balancing with the neighbouring decoder blocks
+we also give the derated figures, which the SoC's own timing will see with
+the same derate.
+
+The clock insertion figures for balancing are not final. Run 020's routed
+``clk`` tree is over the skew limit at every corner and over the insertion
+limit at SS, although the tree stage of the same run estimated 345.1 ps
+insertion and 68.4 ps skew at SS. Its measured figures are given as they
+are, and they are not fit for balancing:
+
+.. list-table:: Insertion at the flops, run 020, own checks (routed, extracted)
+   :header-rows: 1
+   :widths: 12 10 10 22 12 20 14
+
+   * - clock
+     - corner
+     - flops
+     - nominal min / mean / max (ps)
+     - skew (ps)
+     - derated by 1.05: max, skew (ps)
+     - slew (ps)
+   * - ``clk``
+     - SS
+     - 21,736
+     - 258.6 / 297.5 / 376.9 (fail)
+     - 118.3 (fail)
+     - 395.8, 124.3
+     - 72.8
+   * - ``clk``
+     - TT
+     - 21,736
+     - 205.6 / 240.2 / 316.0
+     - 110.4 (fail)
+     - 331.8, 115.9
+     - 55.6
+   * - ``clk``
+     - FF
+     - 21,736
+     - 178.4 / 210.5 / 285.1
+     - 106.6 (fail)
+     - 299.3, 112.0
+     - 53.4
+   * - ``axi_clk``
+     - SS
+     - 58
+     - 299.5 / 307.6 / 324.2
+     - 24.6
+     - 340.4, 25.8
+     - 19.8
+   * - ``axi_clk``
+     - TT
+     - 58
+     - 230.1 / 237.3 / 254.3
+     - 24.2
+     - 267.0, 25.4
+     - 14.0
+   * - ``axi_clk``
+     - FF
+     - 58
+     - 192.9 / 200.0 / 216.8
+     - 23.9
+     - 227.6, 25.1
+     - 12.4
+
+In run 020 the mean of ``axi_clk`` lies +10.1 ps (SS), -2.9 ps (TT) and
+-10.5 ps (FF) from that of ``clk`` (own checks, limit 30 ps).
+
+Run 019 met both limits. Its figures show what the tree gives when it
+closes, and are the best guide for balancing until a build meets the
+limits again:
+
+.. list-table:: Insertion at the flops, run 019, own checks (routed, extracted)
+   :header-rows: 1
+   :widths: 12 10 10 22 12 20 14
+
+   * - clock
+     - corner
+     - flops
+     - nominal min / mean / max (ps)
+     - skew (ps)
+     - derated by 1.05: max, skew (ps)
+     - slew (ps)
+   * - ``clk``
+     - SS
+     - 21,736
+     - 274.3 / 303.1 / 344.9
+     - 70.6
+     - 362.1, 74.1
+     - 57.2
+   * - ``clk``
+     - TT
+     - 21,736
+     - 220.0 / 245.6 / 281.4
+     - 61.3
+     - 295.4, 64.4
+     - 40.0
+   * - ``clk``
+     - FF
+     - 21,736
+     - 192.0 / 215.8 / 249.3
+     - 57.3
+     - 261.8, 60.2
+     - 31.3
+   * - ``axi_clk``
+     - SS
+     - 58
+     - 292.0 / 303.7 / 330.2
+     - 38.2
+     - 346.7, 40.1
+     - 19.2
+   * - ``axi_clk``
+     - TT
+     - 58
+     - 222.2 / 233.4 / 259.7
+     - 37.5
+     - 272.7, 39.4
+     - 13.4
+   * - ``axi_clk``
+     - FF
+     - 58
+     - 184.8 / 196.2 / 221.6
+     - 36.8
+     - 232.6, 38.7
+     - 11.6
+
+In run 019 the mean of ``axi_clk`` lay +0.6 ps (SS), -12.2 ps (TT) and
+-19.5 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Note that
+its derated maximum at SS, 362.1 ps, is above the 350 ps that the
+specification sets on the nominal figure.
+
+The port budgets count from the mean clock arrival at the block's
+registers as ``signoff`` measures it, so the SoC balances the registers
+that talk to the block to these means. They are not final either:
+
+.. list-table:: Mean clock arrival at the registers, signoff (func)
+   :header-rows: 1
+   :widths: 22 14 16 16 16
+
+   * - clock
+     - run
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 020
+     - 290.4
+     - 235.1
+     - 206.3
+   * - ``axi_clk``
+     - 020
+     - 301.5
+     - 233.2
+     - 196.9
+   * - ``clk``
+     - 019
+     - 296.1
+     - 240.5
+     - 211.6
+   * - ``axi_clk``
+     - 019
+     - 297.6
+     - 229.3
+     - 193.2
+
+Port budgets
+------------
+
+Every budget is a delay outside the block, counted from the mean clock
+arrival at the block's registers. An input budget is the share of the
+period that the SoC takes to bring data to the pin. An output budget is
+the share that the SoC needs from the pin to its capturing register. The
+minimum delays are 0, so the block accepts an input that changes at the
+mean clock arrival, and its outputs change no earlier than that. Inputs
+are driven by a BUFx2_ASAP7_75t_R and every output carries 4 fF. Clock
+uncertainty is 25 ps for setup and 8 ps for hold, with 5% OCV derates.
+
+.. list-table:: Budgets in ``func`` and ``capture``
+   :header-rows: 1
+   :widths: 40 14 16 15 15
+
+   * - ports
+     - clock
+     - interface
+     - input (ps)
+     - output (ps)
+   * - ``desc_valid``, ``desc_last``, ``desc_data``, ``nbr_valid``,
+       ``nbr_last``, ``nbr_data``, ``out_ready``
+     - ``clk``
+     - streams
+     - 340
+     -
+   * - ``fill_valid``, ``fill_data``
+     - ``clk``
+     - fill
+     - 460
+     -
+   * - ``desc_ready``, ``nbr_ready``, ``fill_ready``, ``out_valid``,
+       ``out_last``, ``out_data``
+     - ``clk``
+     - streams
+     -
+     - 380
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - registers
+     - 840
+     - 840
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - test
+     - 340
+     - 380
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``axi_clk``
+     - test
+     - 340
+     - 380
+
+In ``shift`` both clocks run at 10 ns and every port has 2 ns in and out.
+The reset pins have no budget. Each is asynchronous, and only the wire to
+the first stage of its synchronizer is bounded, to one period of its own
+clock, with no hold check.
+
+The budgets are set in ``flow/concealer.sdc`` through the sign-off
+command's ``at_mean_arrival``, which names the register whose clock
+arrives nearest the mean as the reference of every port delay. Two
+effects move a port path away from that reference:
+
+- Skew at the port registers. Every register on a port path must lie
+  within 5% of the period (42.1 ps) of the mean. Run 019 measured 38.9 ps
+  at SS (``signoff``). Run 020 fails this limit on ``clk`` in ``func``
+  and ``capture``, with 56.8 ps at SS, 50.2 ps at TT and 47.8 ps at FF
+  (``signoff``). Its farthest register is ``fill.beat_buffer[1][61]``,
+  clocked at 347 ps against a mean of 290 ps at SS, and 256 of the 711
+  port registers in ``func`` are over the limit at SS. ``axi_clk`` is
+  within its limit.
+- Input hold at FF. ``signoff`` times one corner at a time and takes the
+  register nearest the fast corner's mean as reference, while the flow
+  takes the one nearest the mean of both corners, which is clocked earlier
+  at FF. The flow therefore read input hold about 10 ps better than
+  sign-off (run 018: ``fill_data[2]`` at +8.8 ps in the flow and -1.3 ps
+  in ``signoff``). The ECO (``flow/tcl/eco_ports.tcl``) now gives every
+  flop D or SI pin that an input reaches with under 20 ps of hold slack at
+  FF, and with 60 ps of setup slack at SS to spare, a BUFx2 of its own. In
+  run 019 it added 83 such buffers and left out one pin, a clock gate's
+  enable from ``fill_valid``, at +17.0 ps in the flow's view. In run 020
+  it added 28 and again left out a clock gate's enable from
+  ``fill_valid``, at +19.5 ps in the flow's view.
+
+The margins left at the ports (``signoff``, ``func``, worst port path
+reported) are these. Run 020's were measured with the port skew above,
+which is over its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - run 020 setup at SS (ps)
+     - run 020 hold at FF (ps)
+     - run 019 setup at SS (ps)
+     - run 019 hold at FF (ps)
+   * - fill inputs
+     - +32.2 (``fill_data``)
+     - +7.0 (``fill_data``)
+     - +24.0 (``fill_valid``)
+     - +8.7 (``fill_valid``)
+   * - descriptor and ring inputs
+     - +34.2 (``desc_last``)
+     - +9.9 (``desc_data``)
+     - +53.5 (``desc_data``)
+     - +9.5 (``nbr_data``)
+   * - ``out_ready``
+     - +83.2
+     - +26.7
+     - +83.8
+     - +26.0
+   * - stream outputs
+     - +53.1 (``out_valid``)
+     - +31.4 (``out_data``)
+     - +71.0 (``desc_ready``)
+     - +33.7 (``out_data``)
+   * - register inputs
+     - +298.2
+     - +25.5
+     - +267.4
+     - +23.4
+   * - register outputs
+     - +295.2
+     - +53.8
+     - +398.9
+     - +54.1
+   * - ``scan_in``
+     - +167.9
+     - +9.4
+     - +164.2
+     - +19.0
+   * - ``scan_out``
+     - +25.7
+     - +60.0
+     - +41.2
+     - +62.5
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the registers. Both are active
+low and asynchronous to the block. Each passes two flip-flops of its own
+clock, for assertion as for release, before it reaches any logic or port,
+so both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles (6.73 ns)
+     - Clears every core pipeline and drops the blocks in flight. The
+       output stops without a trailer, the window slots are emptied and
+       the registers keep their values.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles (6.73 ns)
+     - Returns the registers to their reset values and ends any access.
+       The core keeps running, and blocks in flight finish with the
+       ``BIAS`` they took at their start.
+
+No order is required. Either reset can be asserted alone, or both
+together, and released in either order. At power-up we assert both with
+both clocks running and release them after at least 8 ``clk`` cycles. On
+run 020's final netlist no control output was unknown in the 64 cycles
+after such a release (own checks, 768 values). Every stream ready and
+``out_valid`` are low from the second ``clk`` edge that samples ``rst_n``
+low until the second edge that samples it high, and the ``s_axi_*``
+handshakes likewise on ``axi_clk``. No reset alone issues a BIST start.
+
+After a core reset the SoC restarts its streams:
+
+- Each input port takes its next beat as the first beat of a frame, so
+  every stream restarts at a frame start.
+- The SoC sets ``restart`` on the first descriptor (beat 0, bit 53), the
+  first ring (header, bit 16) and the first slice of each reference (word
+  0 of the first beat, bit 62) of the block from which it restarts. That
+  block must start a run.
+- Each stream discards whole frames until one with ``restart`` arrives,
+  and ``STATUS.SYNC_WAIT`` stays high until all three have.
+- The fabric sends the restarted run's slices afresh, since the window
+  slots were emptied.
+- The receiver of the output drops the unfinished block, which has no
+  trailer, and can find its place again by the block position in the next
+  trailer.
+
+Test
+----
+
+The block has full scan with 17 chains and a memory BIST for its 13
+macros. ``test_mode`` is 0 in functional use and 1 throughout scan test,
+where it holds both synchronized resets inactive. ``scan_en`` selects
+shift (1) or capture (0). It drives the SE pin of every scan flop and of
+every clock gate, so the gates are open while the chains shift and follow
+their functional enables in capture, which makes the enable logic
+testable.
+
+- Shift runs at up to 100 MHz on both clocks. The clocks may shift
+  together or alone.
+- Capture is launch-off-capture at the functional clocks, ``clk`` at
+  841.75 ps and ``axi_clk`` at 1683.5 ps, and is timed in the ``capture``
+  mode.
+- ``scan_en`` changes only while both clocks are idle low, with at least
+  10 ns from the last shift edge to the launch pulse and from the capture
+  pulse to the next shift edge, because every timed mode holds it
+  constant.
+
+Scan flops are SDFH cells, which have only an inverted output, so every
+stage inverts. A chain of odd length delivers the complement of what was
+shifted in.
+
+.. list-table:: Chains, run 020, own checks (scan shift simulation)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 14
+     - ``clk``
+     - 1,359 each
+   * - 15
+     - ``clk``
+     - 1,349
+   * - 16
+     - ``axi_clk``
+     - 56
+
+The 21,790 scan flops are every flop but the four of the reset
+synchronizers. The simulation on run 020's final netlist shifted 1,423
+cycles through every chain with ``clk`` alone, ``axi_clk`` alone and both.
+Run 019 had the same chain lengths.
+
+Run 020 is the first build with the gates' SE on ``scan_en``. Its own
+floorplan check found all 1,807 clock gates and clones taking SE from
+``scan_en``, so its ``capture`` timing is read with the gates following
+their enables. The capture check on run 020's final netlist saw SE low
+at every gate sample in 64 capture rounds, and the 29 gates it sampled
+(13 of them clones) held and loaded their flops as their enables asked.
+Run 019 still had SE on ``test_mode`` and its ``capture`` timing was read
+with every gate open.
+
+The memory BIST runs March C- on all 13 macros at once from a register
+command, in functional mode:
+
+- The SoC stops its streams until no block is in flight and the output
+  has drained, then writes 1 to ``CONTROL.BIST_START`` (0x000, bit 0).
+- The command is refused, and sets ``STATUS.BIST_REFUSED``, unless the
+  core is idle. A descriptor, ring or slice accepted for a block that has
+  not started also counts as busy.
+- While BIST runs, ``STATUS.BIST_RUNNING`` is high and every stream ready
+  is low. A run took 2,580 ``clk`` cycles on run 020's final netlist
+  (own checks).
+- At the end ``STATUS.BIST_DONE`` is set, and ``STATUS.BIST_FAIL``
+  (bits 28:16) holds one bit a macro. Both sticky bits are cleared by
+  writing 1.
+- BIST leaves the window slots empty, so the next descriptor starts a run
+  and the fabric sends its slices afresh.
+
+Power
+-----
+
+The package lands alternating VDD and VSS bumps on a 50 um grid over the
+block. Each lands on a 16 um M9 pad, drawn as five 1.6 um strips, which
+the abstract lists as a supply pin (``VDD_bump_i_j``, ``VSS_bump_i_j``).
+The east column lies 1.86 um inside the die's east edge, so its four pads
+are cut back to the core and keep two strips.
+
+.. list-table:: Bumps, centres in um from the lower-left corner
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+M8 and M9 carry supply only. Every signal is on M1 to M7, and the pins are
+on M4 and M5.
+
+The specification allows 3% of 0.7 V (21 mV) of static drop on each rail
+at 1.25 times peak power. Peak power is the sustained workload of the
+testbench (back-to-back lost pictures, eight candidates a block, random
+vector phases). Static drop is linear in current, so sign-off judges the
+block at the workload's power against 2.4% (16.8 mV). ``signoff`` computes
+the power at TT from the workload's activity, adds the macro estimates,
+and analyses each net statically with its 486 feed points spread over its
+pads (45 on a whole pad, 18 on a cut one).
+
+.. list-table:: Sign-off power and IR, run 020, signoff (TT, workload)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - limit
+   * - power
+     - 124.9 mW (macros 78.0 mW)
+     -
+   * - drop on VDD
+     - 13.6 mV (1.94%)
+     - 16.8 mV (2.4%)
+   * - drop on VSS
+     - 14.6 mV (2.09%)
+     - 16.8 mV (2.4%)
+
+At 1.25 times that power the block draws about 223 mA, some 18.6 mA a
+bump on each rail (derived from run 020's 124.9 mW at 0.7 V).
+
+In the SoC the drop of the package and the SoC grid above the bumps adds
+to the block's own, so the 21 mV limit is shared between them. The
+block's own drop at 1.25 times peak power comes from ``make ir-peak``
+(``scripts/ir_peak.sh`` and ``scripts/ir_peak.tcl``):
+
+- The workload run of the testbench on the final netlist gives the
+  activity. The counts of its first four blocks are taken off, so that
+  reset and the first window fill do not dilute the peak.
+- Each standard cell's power comes from that activity at TT. Each macro
+  draws the specification's estimate in place of its Liberty power.
+- Every instance's power is scaled by 1.25, and the grid is analysed
+  statically with each net fed at the same points on its pads as in
+  sign-off. Each rail is held to the whole 21 mV.
+
+The block's own drop at 1.25 times peak power is 11.81 mV on VDD and 11.33 mV on VSS (run 020).
+
+The SoC's drop from its supply to the block's bumps must therefore stay
+within 21 mV less the block's own drop, on each rail.
+
+Views
+-----
+
+``make flow-views`` writes the hand-off views from the final database
+into ``build/flow/views/``, after the GDS stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``concealer.gds``
+     - the layout, copied from ``make flow-gds``
+   * - ``concealer.lef``
+     - abstract: signal pins, the 24 supply pads on M9, and an obstruction
+       over the outline on M1 to M9 that leaves each pin and pad open by
+       the layer's spacing
+   * - ``concealer.v``
+     - the final netlist, with scan and the ECO cells
+   * - ``concealer_func.sdc``, ``concealer_capture.sdc``,
+       ``concealer_shift.sdc``
+     - the block's constraints of each mode for the top, with their values
+       filled in and the written reason above every exception
+   * - ``concealer_SS.lib``, ``concealer_TT.lib``, ``concealer_FF.lib``
+     - timing models at each corner
+   * - ``concealer_SS.spef``, ``concealer_TT.spef``, ``concealer_FF.spef``
+     - extracted parasitics. The kit has one set of extraction rules, so
+       the three files are the same but for their date line.
+
+The mode constraints keep the clocks, the case analysis, the reset bounds
+and the port budgets, each budget against the register nearest the mean
+clock arrival (``-reference_pin``). They leave out the clock uncertainty,
+the derates, the input drivers and the output loads, which are the top's
+own.
+
+``flow/tcl/10_views.tcl`` works one corner at a time, in an OpenROAD
+session of its own, because a model written with several corners loaded
+takes the slow corner's delays into the fast view. For each corner it
+reads the final database, that corner's standard-cell Liberty and the
+macros' typical Liberty, extracts the parasitics, writes the SPEF and
+reads it back. It then reads the ``func`` constraints, sets ideal drive on
+every input and propagated clocks, takes off the uncertainty and the
+derates, and writes the timing model with ``write_timing_model``. At TT it
+also writes the abstract, the netlist and the mode constraints. The models
+therefore carry:
+
+- nominal delays at their corner from the extracted wires, with the
+  block's clock insertion inside every arc from a clock pin,
+- no OCV derate and no clock uncertainty, so the SoC applies its own to
+  the model's arcs,
+- no port budget, and no driver delay on the inputs (outputs are tables in
+  the load).
+
+Run 020's views were written by the current script and are committed in
+``views/`` (the abstract, the Liberty models and the mode constraints). At
+SS their ``clk`` to ``out_valid`` arc is 640.8 ps at 1.44 fF and their
+largest ``clk`` insertion 369.2 ps on the rising edge. Run 020's ``clk``
+tree is over its limits (Clocks), so the insertion inside these models is
+not final either. Its abstract's obstruction reaches the north edge at
+y = 186.03 um, and each mode's constraints give every port delay against
+a ``-reference_pin``.
+
+The views of run 019 came from an earlier version of the script and must
+not be used. Its Liberty models have no wire delay, because the script
+wrote the SPEF but never read it (at SS, 320 ps for ``clk`` to
+``out_valid`` at 1.44 fF against 611 ps with the SPEF read). It wrote one
+SDC, for ``func``, whose port delays count from the clock edge at the pin,
+and its abstract's obstruction stops 0.34 um short of the north edge.
+
+Estimates
+---------
+
+Some figures rest on models that the kit gives only in part, and are
+estimates:
+
+- The SRAM macros have a typical Liberty view only. Timing derates them
+  by 10%, twice the 5% of the standard cells, and every path that touches
+  a macro is an estimate. The SS and FF timing models load the same
+  typical macro view.
+- The macros have no power model beyond their Liberty tables. ``signoff``
+  adds 2.5 mW to each 256x64 bank and 1.0 mW to each other macro, 25 mW in
+  all, and the analysis at 1.25 times peak power uses these figures in
+  place of the Liberty power. Power and both IR figures are therefore
+  estimates.
+- The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out.

@@ -55,6 +55,7 @@ from placement parasitics unless the run says otherwise.
 | timing after routing | no negative slack in any mode at SS, TT, FF | setup +8.6 ps at SS in func and capture (TNS 0 in every mode and corner), +7.45 ns in shift; hold +5.0 ps (FF), +12.8 ps (TT), +16.9 ps (SS); port skew on `clk` 56.8 ps at SS against 42.1 | `runs/020`, `signoff` | slack met; port skew missed by 14.7 ps (pending) |
 | electrical | Liberty's and the SDC's slew and load limits | slew 0.312 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 55.6 ps against 60 | `runs/020`, `signoff` | met, 8 ps and 4.4 ps to spare |
 | power and IR | static drop within 2.4% at the workload's power | 124.9 mW (TT, workload); drop 1.94% VDD, 2.09% VSS | `runs/020`, `signoff` | met, 0.31 points to spare |
+| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | VDD 11.81 mV (1.69%), VSS 11.33 mV (1.62%), at 91.1 mW: workload activity of the routed netlist, macros at their estimate (an estimate: the macros have no power model); maps in `runs/ir_peak_VDD.png`, `runs/ir_peak_VSS.png` | `runs/020`, `make ir-peak` | met, 9.2 mV to spare |
 | memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/020`, `make netlist-bist` | met |
 | RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/020`, `signoff` | met |
 
@@ -93,6 +94,8 @@ The project needs these tools on the machine, and installs none of them:
 | `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (8 min at two threads on run 020's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
+| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (41 min on run 020's database, most of it the Verilator build) |
+| `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, and each corner's model against the database's own timing |
 | `make signoff` | everything above from a clean checkout, the views, then `signoff run` in full beside `make -k own-checks` (run 020 ran it from a clean clone, in two invocations) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
