@@ -17,6 +17,12 @@ netlist-bist:
 capture-gate:
 	scripts/capture_gate.sh $(DB) $(CHECKS_BUILD)/capture_gate
 
+.PHONY: test-xcheck
+test-xcheck: DB ?= $(FLOW_BUILD)/09_final.odb
+
+test-xcheck:
+	scripts/test_xcheck.sh $(DB) $(CHECKS_BUILD)/test_xcheck
+
 # HAND-OFF IR DROP
 # Static drop on each rail at 1.25 times the power of the workload run,
 # against 3% of the supply. IR_SPEF and IR_ACTIVITY take a routed TT SPEF

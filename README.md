@@ -96,6 +96,7 @@ The project needs these tools on the machine, and installs none of them:
 | `make routed-image` | `runs/routed.png` from the final database |
 | `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (41 min on run 020's database, most of it the Verilator build) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, and each corner's model against the database's own timing |
+| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (44 min on run 020's database, outside `make own-checks` for its length; pass there, 0 of 1,807 gates unknown) |
 | `make signoff` | everything above from a clean checkout, the views, then `signoff run` in full beside `make -k own-checks` (run 020 ran it from a clean clone, in two invocations) |
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
