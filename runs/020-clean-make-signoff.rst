@@ -188,6 +188,10 @@ on the same database, and the new capture check with them.
 - scan shift, four-state reset and netlist BIST: pass;
 - ``make capture-gate``: pass, 29 gates (13 clones) holding with their
   enable low and loading with it high, 255 flops, 64 rounds.
+- ``make test-xcheck`` (run apart, 44 min in Icarus): pass, no clock gate
+  output unknown while shifting from an unknown state, and 0 of 1,807 in
+  two capture pulses with the macros never written (625 and 1,036 flops
+  unknown after them).
 
 The routed tree
 ---------------
