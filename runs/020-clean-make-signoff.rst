@@ -204,9 +204,14 @@ through ``clock_tree_78``, which drives seven tree buffers over 46 um,
 and the stage into ``clock_tree_83`` (a BUFx24 with 3.2 fF of load) takes
 70.2 ps at SS, derated. ``banks0.banks[0]`` is clocked at 382 ps, 56 ps
 later than the tree stage's estimate. Run 019, on the same tree scripts,
-routed within 1 ps of its estimate. Why the detailed route made these
-branches slower was not found in this run: the routed length and layers
-of the clock nets were not compared with run 017's.
+routed within 1 ps of its estimate. The clock nets of both final DEF files
+add up alike (a short script summed the routed segments of every net with
+``USE CLOCK``): 50.0 mm in run 020 against 49.1 mm in run 019, with M2
+13.5 and 13.1 mm, M3 19.0 and 18.7 mm, M4 10.6 and 10.6 mm, M5 5.8 and
+5.9 mm. So the route made no general detour, and the miss lies in some
+branches, such as ``clock_tree_78_out`` (150 um for seven loads). Their
+routed layers and resistance against the tree stage's M5 estimate were
+not compared in this run.
 
 What was not done
 -----------------
