@@ -215,8 +215,12 @@ Its findings and what was done about each follow.
      - The interface specification states launch-off-capture, with
        ``scan_en`` changing only while both clocks are idle and a shift
        period on either side of capture. Timing ``scan_en`` as an input
-       of the ``shift`` mode was proposed and not done: it stays open.
-     - not covered (open)
+       of the ``shift`` mode was proposed. A timing trial on run 020's
+       final database, in ``shift`` without the case analysis on
+       ``scan_en`` and with its 2 ns budget, found no endpoint from
+       ``scan_en`` under 0 ps of setup or hold at SS or FF. The sign-off
+       modes do not time it yet, so it stays open.
+     - not covered in sign-off (open)
    * - 20
      - At the start of shift the gates' enables are unknown, and a gate
        whose output went unknown would corrupt its chain segment.
@@ -228,7 +232,12 @@ Its findings and what was done about each follow.
        fed by them could make a gate's output unknown, and with it the
        capture of its whole group.
      - moderate
-     - To be shown absent, or else handled in the test protocol.
+     - No enable lies within one register stage of a macro's read data,
+       so two capture pulses leave every gate known (run 020). The
+       nearest, 43 gates of the selector, are two stages from the cost
+       and vector stores, and a third pulse made 33 of them unknown in a
+       trial, so capture is limited to two ``clk`` pulses (interface
+       specification, ports).
      - ``make test-xcheck`` (four-state capture with unwritten macros)
    * - 22
      - A clone made by the tree or a cell added by an ECO could take SE

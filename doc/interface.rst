@@ -147,7 +147,9 @@ gate follows its functional enable, and capture is launch-off-capture at
 the functional clocks. ``scan_en`` must change only while both clocks are
 idle low, with at least one shift period (10 ns) from the last shift edge
 to the launch pulse and from the capture pulse to the next shift edge,
-because every timed mode holds ``scan_en`` constant.
+because every timed mode holds ``scan_en`` constant. A capture has at
+most two ``clk`` pulses, since a third can leave clock gates of the
+selector unknown while the macros hold unknown data.
 
 Descriptors
 -----------
