@@ -22,7 +22,7 @@ Stages
 ------
 
 Times are wall clock at eight threads, with peak memory sampled every
-10 s. Other work shared the machine throughout (helpers at two threads,
+10 s. Other work shared the machine throughout (other runs at two threads,
 the CI rehearsal during the ECO route).
 
 .. list-table::
