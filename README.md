@@ -101,7 +101,8 @@ The project needs these tools on the machine, and installs none of them:
 
 CI runs `.ci/run`, which calls `make ci`. A clean-clone run of `.ci/run`
 with an empty HOME took 26 min 54 s at 41bdc41, while the ECO's detailed
-route of run 020 (8 threads) shared the machine: the function branch
+route of run 020 (8 threads) shared the machine, and 22 min 44 s at
+993dc22, beside run 020's sign-off and two netlist simulations: the function branch
 (model, vectors, bench, mutants, coverage) and the flow branch (synthesis,
 then the quick placement and its checks) run side by side. Coverage took
 53 s of it.
