@@ -473,6 +473,12 @@ pin. Two choices follow from the measurements:
 - The trunk is routed at double spacing and the default width. M6 and M7
   allow a width of 0.032 um or of 0.16 um and more, so a double-width
   wire breaks the width table.
+- A set of sinks that a macro divides is cut at that macro before it is
+  cut by count. Run 020's tree split by count alone, and the router took
+  the nets that crossed banks0.banks[0] round it: one wire estimated at
+  10 ps took 43 ps, and the routed skew was 118 ps against 68 ps
+  estimated. A global route of the tree shows such detours in two minutes,
+  where the placement estimate cannot.
 
 Floorplan
 ---------
