@@ -4,56 +4,26 @@ set -euo pipefail
 db=${1:?usage: scripts/capture_gate.sh DB WORK}
 work=${2:?usage: scripts/capture_gate.sh DB WORK}
 threads=${CHECK_THREADS:-2}
-
-fail() {
-    echo "CAPTURE GATE FAIL: $*"
-    exit 1
-}
+check_name="CAPTURE GATE"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # INPUTS
-[ -f "$db" ] || fail "no database $db"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for tool in openroad yosys verilator timeout; do
-    command -v "$tool" > /dev/null || fail "$tool is not installed"
-done
-liberty=()
-for vt in LVT RVT SLVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-        file=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib* 2> /dev/null | head -1 || true)
-        [ -n "$file" ] || fail "no TT Liberty for $group $vt under $FLOW_HOME/platforms/asap7"
-        liberty+=("$file")
-    done
-done
-rm -rf "$work"
-mkdir -p "$work"
-db=$(realpath "$db")
-work=$(realpath "$work")
-cd "$(dirname "$0")/.."
+check_inputs openroad yosys verilator timeout
+find_liberty
+new_work
 
 # NETLIST, CHAINS AND GATES
-CHECK_DB=$db CHECK_WORK=$work \
-    timeout 1200 openroad -exit -no_init -no_splash scripts/capture_gate.tcl > "$work/gates.log" 2>&1 \
-    || { grep -E "FAIL|ERROR|Error" "$work/gates.log" | head -20 || true; fail "gate table, see $work/gates.log"; }
+write_netlist scripts/capture_gate.tcl "$work" gates.log "gate table"
 grep -E "^(scan|capture|gate)" "$work/gates.log" || true
 [ -s "$work/chains.svh" ] && [ -s "$work/gates.svh" ] && [ -s "$work/netlist.v" ] \
     || fail "the gate table, chain table or netlist was not written"
 
 # CELL MODELS
-read_commands=""
-for file in "${liberty[@]}"; do
-    read_commands+="read_liberty -ignore_miss_func $file; "
-done
-yosys -q -p "${read_commands} write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
-    || fail "cell models, see $work/cells.log"
+write_cell_models "$work"
 
 # BUILD
 started=$SECONDS
-timeout 3600 verilator --binary --timing -j "$threads" --top-module capture_gate_tb \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    -I"$work" -Mdir "$work/obj" -o capture_gate \
-    scripts/capture_gate.sv scripts/netlist_bist.sv "$work/cells.v" tb/models/*.sv "$work/netlist.v" \
-    > "$work/build.log" 2>&1 \
-    || { tail -20 "$work/build.log"; fail "Verilator build, see $work/build.log"; }
+verilator_build "$work" 3600 --top-module capture_gate_tb -o capture_gate scripts/capture_gate.sv
 echo "capture: built in $((SECONDS - started)) s"
 
 # CAPTURE

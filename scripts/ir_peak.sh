@@ -9,32 +9,18 @@ break_mode=${4:-}
 threads=${CHECK_THREADS:-2}
 seed=${CHECK_SEED:-1}
 steady_blocks=4                # the testbench counts block rate after the fourth block, as here
-
-fail() {
-    echo "IR PEAK FAIL: $*"
-    exit 1
-}
+check_name="IR PEAK"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # INPUTS
-[ -f "$db" ] || fail "no database $db"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for tool in openroad yosys verilator python3 timeout; do
-    command -v "$tool" > /dev/null || fail "$tool is not installed"
-done
+check_inputs openroad yosys verilator python3 timeout
 sources=${IR_SOURCES:-signoff/concealer.power.toml}
 [ -f "$sources" ] || fail "no power source file $sources"
 spef=${IR_SPEF:-}
 [ -z "$spef" ] || [ -f "$spef" ] || fail "no parasitics file $spef"
 activity=${IR_ACTIVITY:-}
 [ -z "$activity" ] || [ -f "$activity" ] || fail "no activity file $activity"
-liberty=()
-for vt in LVT RVT SLVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-        file=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib* 2> /dev/null | head -1 || true)
-        [ -n "$file" ] || fail "no TT Liberty for $group $vt under $FLOW_HOME/platforms/asap7"
-        liberty+=("$file")
-    done
-done
+find_liberty
 mkdir -p "$work" "$(dirname "$images")"
 db=$(realpath "$db")
 work=$(realpath "$work")
@@ -61,28 +47,17 @@ print(next(entry for entry in design["bench"]["plusargs"] if entry.split()[0] ==
     period=${run[0]}
     read -r -a plusargs <<< "${run[1]}"
 
-    CHECK_DB=$db CHECK_WORK=$work/sim \
-        timeout 1200 openroad -exit -no_init -no_splash scripts/netlist_bist.tcl > "$work/sim/netlist.log" 2>&1 \
-        || { grep -E "ERROR|Error" "$work/sim/netlist.log" | head || true; fail "netlist, see $work/sim/netlist.log"; }
+    write_netlist scripts/netlist_bist.tcl "$work/sim" netlist.log netlist
     [ -s "$work/sim/netlist.v" ] || fail "no netlist written"
 
-    read_commands=""
-    for file in "${liberty[@]}"; do
-        read_commands+="read_liberty -ignore_miss_func $file; "
-    done
-    yosys -q -p "${read_commands} write_verilog -noattr $work/sim/cells.v" > "$work/sim/cells.log" 2>&1 \
-        || fail "cell models, see $work/sim/cells.log"
+    write_cell_models "$work/sim"
 
     # Cell instances are named _NNNNNN_, which Verilator leaves out of its
     # trace without --trace-underscore.
     started=$SECONDS
-    timeout 5400 verilator --binary --timing -j "$threads" --top-module ir_peak_tb --timescale 1ns/1ps \
+    verilator_build "$work/sim" 5400 --top-module ir_peak_tb --timescale 1ns/1ps \
         --x-assign unique --x-initial unique --trace-saif --trace-underscore \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-        -Mdir "$work/sim/obj" -o workload_bench \
-        scripts/ir_peak.sv tb/concealer_tb.sv scripts/netlist_bist.sv "$work/sim/cells.v" tb/models/*.sv \
-        "$work/sim/netlist.v" > "$work/sim/build.log" 2>&1 \
-        || { tail -20 "$work/sim/build.log"; fail "Verilator build, see $work/sim/build.log"; }
+        -o workload_bench scripts/ir_peak.sv tb/concealer_tb.sv
     echo "ir peak: bench built in $((SECONDS - started)) s"
 
     for part in whole prefix; do

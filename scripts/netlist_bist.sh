@@ -6,31 +6,13 @@ work=${2:?usage: scripts/netlist_bist.sh DB WORK [macro]}
 break_mode=${3:-}
 threads=${CHECK_THREADS:-3}
 seed=${CHECK_SEED:-1}
-
-fail() {
-    echo "NETLIST BIST FAIL: $*"
-    exit 1
-}
+check_name="NETLIST BIST"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # INPUTS
-[ -f "$db" ] || fail "no database $db"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for tool in openroad yosys verilator python3 timeout; do
-    command -v "$tool" > /dev/null || fail "$tool is not installed"
-done
-liberty=()
-for vt in LVT RVT SLVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-        file=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib* 2> /dev/null | head -1 || true)
-        [ -n "$file" ] || fail "no TT Liberty for $group $vt under $FLOW_HOME/platforms/asap7"
-        liberty+=("$file")
-    done
-done
-rm -rf "$work"
-mkdir -p "$work"
-db=$(realpath "$db")
-work=$(realpath "$work")
-cd "$(dirname "$0")/.."
+check_inputs openroad yosys verilator python3 timeout
+find_liberty
+new_work
 
 # The two BIST runs and the clock period, as the bench runs them on RTL.
 python3 -c '
@@ -47,30 +29,18 @@ runs=("${runs[@]:1}")
 [ ${#runs[@]} -eq 2 ] || fail "design.json lists ${#runs[@]} BIST runs, expected bist and bist_fault"
 
 # NETLIST
-CHECK_DB=$db CHECK_WORK=$work CHECK_BREAK=$break_mode \
-    timeout 1200 openroad -exit -no_init -no_splash scripts/netlist_bist.tcl > "$work/netlist.log" 2>&1 \
-    || { grep -E "ERROR|Error|break:" "$work/netlist.log" | head || true; fail "netlist, see $work/netlist.log"; }
+CHECK_BREAK=$break_mode write_netlist scripts/netlist_bist.tcl "$work" netlist.log netlist
 grep "^break:" "$work/netlist.log" || true
 [ -s "$work/netlist.v" ] || fail "no netlist written"
 
 # CELL MODELS
-read_commands=""
-for file in "${liberty[@]}"; do
-    read_commands+="read_liberty -ignore_miss_func $file; "
-done
-yosys -q -p "${read_commands} write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
-    || fail "cell models, see $work/cells.log"
+write_cell_models "$work"
 
 # BUILD
 # Registers and memories start from random values, as after power-up.
 started=$SECONDS
-timeout 3600 verilator --binary --timing -j "$threads" --top-module concealer_tb --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    -Mdir "$work/obj" -o netlist_bench \
-    tb/concealer_tb.sv scripts/netlist_bist.sv "$work/cells.v" tb/models/*.sv "$work/netlist.v" \
-    > "$work/build.log" 2>&1 \
-    || { tail -20 "$work/build.log"; fail "Verilator build, see $work/build.log"; }
+verilator_build "$work" 3600 --top-module concealer_tb --timescale 1ns/1ps \
+    --x-assign unique --x-initial unique -o netlist_bench tb/concealer_tb.sv
 echo "bist: built in $((SECONDS - started)) s"
 
 # RUNS

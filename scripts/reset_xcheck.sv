@@ -7,69 +7,9 @@ module reset_xcheck_tb;
   localparam int CHECK_CYCLES = 64;
   localparam int SIGNALS = 12;
 
-  logic clk = 1'b0;
-  logic axi_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  localparam bit TEST_MODE = 1'b0;
 
-  // CONTROL OUTPUTS
-  logic desc_ready;
-  logic nbr_ready;
-  logic fill_ready;
-  logic out_valid;
-  logic out_last;
-  logic s_axi_awready;
-  logic s_axi_wready;
-  logic s_axi_bvalid;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_arready;
-  logic s_axi_rvalid;
-  logic [1:0] s_axi_rresp;
-
-  // Every input is idle and every ready input is high, so that an unknown
-  // valid would also be taken.
-  concealer dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .axi_clk(axi_clk),
-    .axi_rst_n(axi_rst_n),
-    .desc_valid(1'b0),
-    .desc_ready(desc_ready),
-    .desc_last(1'b0),
-    .desc_data(64'h0),
-    .nbr_valid(1'b0),
-    .nbr_ready(nbr_ready),
-    .nbr_last(1'b0),
-    .nbr_data(80'h0),
-    .fill_valid(1'b0),
-    .fill_ready(fill_ready),
-    .fill_data(128'h0),
-    .out_valid(out_valid),
-    .out_ready(1'b1),
-    .out_last(out_last),
-    .out_data(),
-    .s_axi_awvalid(1'b0),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(12'h0),
-    .s_axi_wvalid(1'b0),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(32'h0),
-    .s_axi_wstrb(4'h0),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(1'b1),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(1'b0),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(12'h0),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(1'b1),
-    .s_axi_rdata(),
-    .s_axi_rresp(s_axi_rresp),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(17'h0),
-    .scan_out()
-  );
+  `include "netlist_dut.svh"
 
   // Both clocks in one process, so that their common rising edges fall in the same time step.
   initial begin

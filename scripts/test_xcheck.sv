@@ -8,55 +8,9 @@ module test_xcheck_tb;
   localparam real PERIOD = 0.84175;        // capture at speed
   localparam int CAPTURES = 2;
 
-  logic clk = 1'b0;
-  logic axi_clk = 1'b0;
-  logic scan_en = 1'b1;
-  logic [16:0] scan_in = '0;
-  wire [16:0] scan_out;
+  localparam bit TEST_MODE = 1'b1;
 
-  // Every functional input is held at a known value, as a tester drives it.
-  concealer dut (
-    .clk(clk),
-    .rst_n(1'b1),
-    .axi_clk(axi_clk),
-    .axi_rst_n(1'b1),
-    .desc_valid(1'b0),
-    .desc_ready(),
-    .desc_last(1'b0),
-    .desc_data(64'h0),
-    .nbr_valid(1'b0),
-    .nbr_ready(),
-    .nbr_last(1'b0),
-    .nbr_data(80'h0),
-    .fill_valid(1'b0),
-    .fill_ready(),
-    .fill_data(128'h0),
-    .out_valid(),
-    .out_ready(1'b0),
-    .out_last(),
-    .out_data(),
-    .s_axi_awvalid(1'b0),
-    .s_axi_awready(),
-    .s_axi_awaddr(12'h0),
-    .s_axi_wvalid(1'b0),
-    .s_axi_wready(),
-    .s_axi_wdata(32'h0),
-    .s_axi_wstrb(4'h0),
-    .s_axi_bvalid(),
-    .s_axi_bready(1'b0),
-    .s_axi_bresp(),
-    .s_axi_arvalid(1'b0),
-    .s_axi_arready(),
-    .s_axi_araddr(12'h0),
-    .s_axi_rvalid(),
-    .s_axi_rready(1'b0),
-    .s_axi_rdata(),
-    .s_axi_rresp(),
-    .test_mode(1'b1),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "netlist_dut.svh"
 
   `include "probes.svh"
 
