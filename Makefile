@@ -37,7 +37,7 @@ FINAL_DB = $(FLOW_BUILD)/09_final.odb
 
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure.
-.PHONY: own-floorplan own-cells own-clock-tree
+.PHONY: own-floorplan own-cells own-clock-tree clock-groute
 own-checks: own-floorplan own-cells own-clock-tree scan-shift reset-xcheck netlist-bist capture-gate
 
 own-floorplan: $(FINAL_DB)
@@ -48,6 +48,11 @@ own-cells: $(FINAL_DB)
 
 own-clock-tree: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
+
+# Insertion and skew of the tree stage's database on global-route wires,
+# for comparing trees before routing them.
+clock-groute: $(FLOW_BUILD)/06_cts.odb
+	CHECK_DB=$< $(OPENROAD) scripts/report_clock_tree_groute.tcl
 
 # The routed layout picture in runs/, from the final database.
 routed-image: $(FINAL_DB)
