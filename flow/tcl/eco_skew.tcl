@@ -10,12 +10,11 @@
 # delay_late_captures takes the flops whose D pin has less than
 # eco_skew_setup of setup slack at the slow corner, keeps those whose D pin
 # has at least eco_skew_hold of hold slack at the fast corner, whose outputs
-# have at least eco_skew_output of setup slack, and whose clock arrives by
-# eco_skew_latest (late, derated, at the slow corner), and hangs them on a
-# new clock buffer below their leaf driver, one buffer for each leaf net.
-# The buffer's delay moves their capture edge later at every corner. The
-# last bound keeps them under the tree's latest arrival, so that insertion
-# and skew do not grow.
+# have at least eco_skew_output of setup slack, and whose clock arrives
+# early enough for the bounds below (late, derated, at the slow corner), and
+# hangs them on a new clock buffer below their leaf driver, one buffer for
+# each leaf net. The buffer's delay moves their capture edge later at every
+# corner.
 #
 # The buffer is an RVT BUFx12f, about 28 ps at SS with ten flops. On the
 # routed database of run 017 an SLVT one, about 14 ps, took the worst
@@ -28,10 +27,77 @@ set eco_skew_setup 20.0
 set eco_skew_retry 5.0
 set eco_skew_hold 30.0
 set eco_skew_output 100.0
-# A buffer adds at most about 28 ps, so a flop clocked by 335 ps stays under
-# the tree's latest arrival (362 ps derated in the tree stage of run 020).
-set eco_skew_latest 335.0
 set eco_skew_master BUFx12f_ASAP7_75t_R
+
+# A buffer adds at most about eco_skew_delay. A flop takes one only while its
+# clock, so delayed, stays eco_tree_margin inside the tree's own limits of
+# insertion and skew (scripts/report_clock_tree.tcl), taken from the
+# earliest flop. A fixed bound of 335 ps served run 020's tree, whose
+# latest flop stood at 362 ps. Run 022's tree ends earlier, and its first
+# ECO gave buffers to flops clocked at up to 325.8 ps, past the 320 ps that
+# its earliest flop (264.0 ps) allows.
+set eco_skew_delay 28.0
+set eco_insertion_limit 350.0
+set eco_tree_skew_limit 80.0
+set eco_tree_margin 5.0
+
+# A register on a port path must stay within 5% of the period of the mean
+# clock arrival (sign-off's port skew), so it takes a buffer only while its
+# clock stays eco_port_skew_margin inside that bound with eco_skew_delay
+# added. In run 022 the first ECO gave buffers to 24 fill.beat_buffer flops
+# clocked at up to 325.8 ps, against a mean of 304.1 ps.
+set eco_port_skew_margin 8.0
+
+proc late_derate {} {
+    set channel [open flow/concealer.sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $text -> factor]} {
+        error "useful skew: no late cell derate in flow/concealer.sdc"
+    }
+    return $factor
+}
+
+# {earliest mean} late arrival at the slow corner: the earliest over the
+# flops of clk, the mean over every clk register, macros and gates too, as
+# sign-off takes it for port skew.
+proc clock_arrivals {} {
+    set earliest {}
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {![$master isBlock] && ![string match ICG* [$master getName]]
+                && ($earliest eq "" || $arrival < $earliest)} {
+            set earliest $arrival
+        }
+    }
+    if {!$count || $earliest eq ""} {
+        error "useful skew: no clk flop has a clock arrival"
+    }
+    return [list $earliest [expr {$sum / $count}]]
+}
+
+proc on_port_path {sta_inst} {
+    set name [get_full_name $sta_inst]
+    foreach pin [get_pins -of_objects $sta_inst] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] in {D SI SE}} {
+            if {[llength [find_timing_paths -path_delay max -from [all_inputs] -to $pin -group_path_count 1]]} {
+                return 1
+            }
+        }
+    }
+    if {[llength [find_timing_paths -path_delay max -from $sta_inst -to [all_outputs] -group_path_count 1]]} {
+        return 1
+    }
+    return 0
+}
 
 proc instance_pin {sta_inst port} {
     foreach pin [get_pins -of_objects $sta_inst] {
@@ -53,6 +119,14 @@ proc delay_late_captures {} {
     foreach end $ends {
         lappend endpoints [list [$end pin] [sta::time_sta_ui [$end slack]]]
     }
+    set derate [late_derate]
+    lassign [clock_arrivals] earliest mean
+    set period [get_property [get_clocks clk] period]
+    set port_latest [expr {$mean + 0.05 * $period - $::eco_port_skew_margin - $::eco_skew_delay}]
+    set tree_latest [expr {$derate * (min($::eco_insertion_limit, $earliest / $derate + $::eco_tree_skew_limit) \
+        - $::eco_tree_margin) - $::eco_skew_delay}]
+    puts [format "useful skew: flops clocked by %.1f ps, and registers on port paths by %.1f ps, may take a buffer" \
+        $tree_latest $port_latest]
     set groups {}
     set refused 0
     foreach endpoint $endpoints {
@@ -86,10 +160,16 @@ proc delay_late_captures {} {
         set output_slack [tcl::mathfunc::min {*}$output_slack]
         set clock_pin [instance_pin $sta_inst CLK]
         set arrival [get_property $clock_pin arrival_max_rise]
-        if {$hold < $::eco_skew_hold || $output_slack < $::eco_skew_output || $arrival > $::eco_skew_latest} {
+        if {$hold < $::eco_skew_hold || $output_slack < $::eco_skew_output || $arrival > $tree_latest} {
             incr refused
             puts [format "useful skew: %s left as it is (hold %.1f ps, output setup %.1f ps, clock %.1f ps)" \
                 $inst_name $hold $output_slack $arrival]
+            continue
+        }
+        if {$arrival > $port_latest && [on_port_path $sta_inst]} {
+            incr refused
+            puts [format "useful skew: %s left as it is (a port register clocked at %.1f ps, after %.1f ps)" \
+                $inst_name $arrival $port_latest]
             continue
         }
         dict lappend groups [$clock_net getName] [list $inst $clock_pin]
