@@ -190,9 +190,17 @@ Liberty are estimates. The DRC column counts the router's own markers.
      -
      -
      -
+   * - :doc:`022-macro-cut-tree`
+     - sign-off passes (clean clone; ECO run twice, sign-off run again)
+     - +10.1 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,220 cells, 58.0% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 019 is ``routed.png``):
+layout of run 022 is ``routed.png``):
 
 .. image:: placed.png
