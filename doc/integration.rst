@@ -13,17 +13,13 @@ registers and stream formats are specified in the interface note
 (Concealer interface), and the reasons behind the floorplan, clock tree
 and grid in the plan (Concealer plan).
 
-Figures come from two full builds, and each names its run and the check
-that made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 020 is the current design, in which the clock
-gates take SE from ``scan_en``. Its sign-off ended SIGNOFF FAIL on one
-check, ``clocks``, because the registers on the ``clk`` port paths spread
-further from the mean than allowed (see Port budgets). Timing passes in
-every mode and corner, with a worst setup slack of +8.6 ps at SS and a
-worst hold slack of +5.0 ps at FF (run 020, ``signoff``). Run 019 had SE
-on ``test_mode`` and met every sign-off limit. It was built with the same
-floorplan and clock tree scripts, and its clock figures are kept below,
-labelled as run 019, because they are the last that met their limits.
+Figures come from full builds, and each names its run and the check that
+made it (``signoff`` for the sign-off command, own checks for
+``make own-checks``). Run 022 is the current design. Its sign-off ended
+SIGNOFF PASS, with a worst setup slack of +10.1 ps at SS and a worst hold
+slack of +3.7 ps at FF, and every own check passed. Sections that still
+quote run 020 or run 019 say so; those figures were not measured again on
+run 022.
 
 Placement
 ---------
@@ -201,13 +197,9 @@ OCV derate taken off). For balancing with the neighbouring decoder blocks
 we also give the derated figures, which the SoC's own timing will see with
 the same derate.
 
-The clock insertion figures for balancing are not final. Run 020's routed
-``clk`` tree is over the skew limit at every corner and over the insertion
-limit at SS, although the tree stage of the same run estimated 345.1 ps
-insertion and 68.4 ps skew at SS. Its measured figures are given as they
-are, and they are not fit for balancing:
+The clock insertion figures for balancing are those of run 022:
 
-.. list-table:: Insertion at the flops, run 020, own checks (routed, extracted)
+.. list-table:: Insertion at the flops, run 022, own checks (routed, extracted)
    :header-rows: 1
    :widths: 12 10 10 22 12 20 14
 
@@ -221,52 +213,51 @@ are, and they are not fit for balancing:
    * - ``clk``
      - SS
      - 21,736
-     - 258.6 / 297.5 / 376.9 (fail)
-     - 118.3 (fail)
-     - 395.8, 124.3
-     - 72.8
+     - 250.4 / 289.0 / 319.9
+     - 69.5
+     - 335.9, 73.0
+     - 60.2
    * - ``clk``
      - TT
      - 21,736
-     - 205.6 / 240.2 / 316.0
-     - 110.4 (fail)
-     - 331.8, 115.9
-     - 55.6
+     - 198.1 / 232.0 / 255.9
+     - 57.8
+     - 268.7, 60.7
+     - 43.1
    * - ``clk``
      - FF
      - 21,736
-     - 178.4 / 210.5 / 285.1
-     - 106.6 (fail)
-     - 299.3, 112.0
-     - 53.4
+     - 171.2 / 202.4 / 223.4
+     - 52.1
+     - 234.6, 54.8
+     - 34.4
    * - ``axi_clk``
      - SS
      - 58
-     - 299.5 / 307.6 / 324.2
-     - 24.6
-     - 340.4, 25.8
-     - 19.8
+     - 298.8 / 307.4 / 324.1
+     - 25.4
+     - 340.3, 26.6
+     - 19.7
    * - ``axi_clk``
      - TT
      - 58
-     - 230.1 / 237.3 / 254.3
-     - 24.2
-     - 267.0, 25.4
-     - 14.0
+     - 229.3 / 237.1 / 254.3
+     - 25.1
+     - 267.1, 26.3
+     - 13.9
    * - ``axi_clk``
      - FF
      - 58
-     - 192.9 / 200.0 / 216.8
-     - 23.9
-     - 227.6, 25.1
-     - 12.4
+     - 191.9 / 199.7 / 216.8
+     - 24.8
+     - 227.6, 26.1
+     - 12.2
 
-In run 020 the mean of ``axi_clk`` lies +10.1 ps (SS), -2.9 ps (TT) and
--10.5 ps (FF) from that of ``clk`` (own checks, limit 30 ps).
+In run 022 the mean of ``axi_clk`` lies +18.4 ps (SS), +5.1 ps (TT) and
+-2.6 ps (FF) from that of ``clk`` (own checks, limit 30 ps).
 
-Run 019 met both limits. Its figures show what the tree gives when it
-closes, and are the best guide for balancing until a build meets the
-limits again:
+Run 019, an earlier build that also met both limits, is kept for
+comparison:
 
 .. list-table:: Insertion at the flops, run 019, own checks (routed, extracted)
    :header-rows: 1
@@ -426,13 +417,11 @@ arrives nearest the mean as the reference of every port delay. Two
 effects move a port path away from that reference:
 
 - Skew at the port registers. Every register on a port path must lie
-  within 5% of the period (42.1 ps) of the mean. Run 019 measured 38.9 ps
-  at SS (``signoff``). Run 020 fails this limit on ``clk`` in ``func``
-  and ``capture``, with 56.8 ps at SS, 50.2 ps at TT and 47.8 ps at FF
-  (``signoff``). Its farthest register is ``fill.beat_buffer[1][61]``,
-  clocked at 347 ps against a mean of 290 ps at SS, and 256 of the 711
-  port registers in ``func`` are over the limit at SS. ``axi_clk`` is
-  within its limit.
+  within 5% of the period (42.1 ps) of the mean. Run 022 measured
+  23.1 ps at SS, 22.8 ps at TT and 22.5 ps at FF (``signoff``, 0 of 711
+  port registers over). Run 020 had failed this limit with 56.8 ps at SS.
+  The ECO's useful skew now keeps every register on a port path 8 ps
+  inside it.
 - Input hold at FF. ``signoff`` times one corner at a time and takes the
   register nearest the fast corner's mean as reference, while the flow
   takes the one nearest the mean of both corners, which is clocked earlier
@@ -447,8 +436,8 @@ effects move a port path away from that reference:
   ``fill_valid``, at +19.5 ps in the flow's view.
 
 The margins left at the ports (``signoff``, ``func``, worst port path
-reported) are these. Run 020's were measured with the port skew above,
-which is over its limit.
+reported) below are run 020's, measured with its port skew over the
+limit, and run 019's. Run 022's were not tabulated.
 
 .. list-table::
    :header-rows: 1
