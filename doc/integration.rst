@@ -15,11 +15,12 @@ and grid in the plan (Concealer plan).
 
 Figures come from full builds, and each names its run and the check that
 made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 022 is the current design. Its sign-off ended
-SIGNOFF PASS, with a worst setup slack of +10.1 ps at SS and a worst hold
-slack of +3.7 ps at FF, and every own check passed. Sections that still
-quote run 020 or run 019 say so; those figures were not measured again on
-run 022.
+``make own-checks``). Run 023 built release 1.0 in one ``make signoff``
+from a clean checkout. Its sign-off ended SIGNOFF PASS, with a worst setup
+slack of +10.1 ps at SS and a worst hold slack of +3.7 ps at FF, and every
+own check passed. Its databases and views equal run 022's byte for byte.
+Sections that still quote run 020 or run 019 say so; those figures were
+not measured again on run 023.
 
 Placement
 ---------
@@ -41,7 +42,8 @@ Pins
 Signal pins are 0.024 x 0.192 um shapes on the die boundary, on M4 on the
 west and east edges and on M5 on the south edge. Positions are pin centres
 in um, from the die's south edge (west, east) or its west edge (south), as
-read from run 020's abstract, whose pins are the same as run 019's. On
+read from run 020's abstract, whose pins are the same as run 019's. Run
+023's abstract, in ``views/``, is the same file as run 020's. On
 the west and east edges each bus runs from its highest bit at the south
 end to bit 0 at the north end. On the south edge bit 0 is at the west
 end.
@@ -197,9 +199,9 @@ OCV derate taken off). For balancing with the neighbouring decoder blocks
 we also give the derated figures, which the SoC's own timing will see with
 the same derate.
 
-The clock insertion figures for balancing are those of run 022:
+The clock insertion figures for balancing are those of run 023 (equal to run 022's):
 
-.. list-table:: Insertion at the flops, run 022, own checks (routed, extracted)
+.. list-table:: Insertion at the flops, run 023, own checks (routed, extracted)
    :header-rows: 1
    :widths: 12 10 10 22 12 20 14
 
@@ -253,7 +255,7 @@ The clock insertion figures for balancing are those of run 022:
      - 227.6, 26.1
      - 12.2
 
-In run 022 the mean of ``axi_clk`` lies +18.4 ps (SS), +5.1 ps (TT) and
+In run 023 the mean of ``axi_clk`` lies +18.4 ps (SS), +5.1 ps (TT) and
 -2.6 ps (FF) from that of ``clk`` (own checks, limit 30 ps).
 
 Run 019, an earlier build that also met both limits, is kept for
@@ -417,7 +419,7 @@ arrives nearest the mean as the reference of every port delay. Two
 effects move a port path away from that reference:
 
 - Skew at the port registers. Every register on a port path must lie
-  within 5% of the period (42.1 ps) of the mean. Run 022 measured
+  within 5% of the period (42.1 ps) of the mean. Run 023 measured
   23.1 ps at SS, 22.8 ps at TT and 22.5 ps at FF (``signoff``, 0 of 711
   port registers over). Run 020 had failed this limit with 56.8 ps at SS.
   The ECO's useful skew now keeps every register on a port path 8 ps
@@ -435,59 +437,60 @@ effects move a port path away from that reference:
   it added 28 and again left out a clock gate's enable from
   ``fill_valid``, at +19.5 ps in the flow's view.
 
-The margins left at the ports (``signoff``, ``func``, worst port path
-reported) below are run 020's, measured with its port skew over the
-limit, and run 019's. Run 022's were not tabulated.
+The margins left at the ports below are run 023's and run 020's (the
+worst port path of each group in ``func``, setup at SS and hold at FF).
+Run 023's were read from ``signoff``'s timing reports of that mode; run
+020's were measured with its port skew over the limit.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - ports
+     - run 023 setup at SS (ps)
+     - run 023 hold at FF (ps)
      - run 020 setup at SS (ps)
      - run 020 hold at FF (ps)
-     - run 019 setup at SS (ps)
-     - run 019 hold at FF (ps)
    * - fill inputs
+     - +17.2 (``fill_data``)
+     - +12.7 (``fill_data``)
      - +32.2 (``fill_data``)
      - +7.0 (``fill_data``)
-     - +24.0 (``fill_valid``)
-     - +8.7 (``fill_valid``)
    * - descriptor and ring inputs
+     - +29.2 (``desc_data``)
+     - +14.7 (``nbr_data``)
      - +34.2 (``desc_last``)
      - +9.9 (``desc_data``)
-     - +53.5 (``desc_data``)
-     - +9.5 (``nbr_data``)
    * - ``out_ready``
+     - +106.5
+     - +25.3
      - +83.2
      - +26.7
-     - +83.8
-     - +26.0
    * - stream outputs
+     - +52.2 (``out_valid``)
+     - +41.9 (``out_data``)
      - +53.1 (``out_valid``)
      - +31.4 (``out_data``)
-     - +71.0 (``desc_ready``)
-     - +33.7 (``out_data``)
    * - register inputs
      - +298.2
+     - +25.0
+     - +298.2
      - +25.5
-     - +267.4
-     - +23.4
    * - register outputs
+     - +309.6
+     - +53.7
      - +295.2
      - +53.8
-     - +398.9
-     - +54.1
    * - ``scan_in``
+     - +163.6
+     - +17.0
      - +167.9
      - +9.4
-     - +164.2
-     - +19.0
    * - ``scan_out``
+     - +58.6
+     - +60.0
      - +25.7
      - +60.0
-     - +41.2
-     - +62.5
 
 Resets
 ------
@@ -518,7 +521,7 @@ so both clocks must run during a reset.
 No order is required. Either reset can be asserted alone, or both
 together, and released in either order. At power-up we assert both with
 both clocks running and release them after at least 8 ``clk`` cycles. On
-run 020's final netlist no control output was unknown in the 64 cycles
+run 023's final netlist no control output was unknown in the 64 cycles
 after such a release (own checks, 768 values). Every stream ready and
 ``out_valid`` are low from the second ``clk`` edge that samples ``rst_n``
 low until the second edge that samples it high, and the ``s_axi_*``
@@ -565,7 +568,7 @@ Scan flops are SDFH cells, which have only an inverted output, so every
 stage inverts. A chain of odd length delivers the complement of what was
 shifted in.
 
-.. list-table:: Chains, run 020, own checks (scan shift simulation)
+.. list-table:: Chains, run 023, own checks (scan shift simulation)
    :header-rows: 1
    :widths: 30 25 45
 
@@ -583,9 +586,9 @@ shifted in.
      - 56
 
 The 21,790 scan flops are every flop but the four of the reset
-synchronizers. The simulation on run 020's final netlist shifted 1,423
+synchronizers. The simulation on run 023's final netlist shifted 1,423
 cycles through every chain with ``clk`` alone, ``axi_clk`` alone and both.
-Run 019 had the same chain lengths.
+Runs 019 and 020 had the same chain lengths.
 
 Run 020 is the first build with the gates' SE on ``scan_en``. Its own
 floorplan check found all 1,807 clock gates and clones taking SE from
@@ -594,7 +597,12 @@ their enables. The capture check on run 020's final netlist saw SE low
 at every gate sample in 64 capture rounds, and the 29 gates it sampled
 (13 of them clones) held and loaded their flops as their enables asked.
 Run 019 still had SE on ``test_mode`` and its ``capture`` timing was read
-with every gate open.
+with every gate open. In run 023 the floorplan check found all 1,784 gates
+and clones on ``scan_en``; the capture check saw SE high at none of 1,856
+gate samples in 64 rounds, and its 29 gates (13 clones) held and loaded
+251 flops as their enables asked. The four-state test-mode check
+(``make test-xcheck``) found none of the 1,784 gates unknown while the
+chains shifted from an unknown state, nor in two capture pulses.
 
 The memory BIST runs March C- on all 13 macros at once from a register
 command, in functional mode:
@@ -605,7 +613,7 @@ command, in functional mode:
   core is idle. A descriptor, ring or slice accepted for a block that has
   not started also counts as busy.
 - While BIST runs, ``STATUS.BIST_RUNNING`` is high and every stream ready
-  is low. A run took 2,580 ``clk`` cycles on run 020's final netlist
+  is low. A run took 2,580 ``clk`` cycles on run 023's final netlist
   (own checks).
 - At the end ``STATUS.BIST_DONE`` is set, and ``STATUS.BIST_FAIL``
   (bits 28:16) holds one bit a macro. Both sticky bits are cleared by
@@ -674,7 +682,7 @@ the power at TT from the workload's activity, adds the macro estimates,
 and analyses each net statically with its 486 feed points spread over its
 pads (45 on a whole pad, 18 on a cut one).
 
-.. list-table:: Sign-off power and IR, run 020, signoff (TT, workload)
+.. list-table:: Sign-off power and IR, run 023, signoff (TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -682,17 +690,18 @@ pads (45 on a whole pad, 18 on a cut one).
      - value
      - limit
    * - power
-     - 124.9 mW (macros 78.0 mW)
+     - 123.7 mW (macros 78.0 mW)
      -
    * - drop on VDD
-     - 13.6 mV (1.94%)
+     - 13.5 mV (1.93%)
      - 16.8 mV (2.4%)
    * - drop on VSS
-     - 14.6 mV (2.09%)
+     - 14.6 mV (2.08%)
      - 16.8 mV (2.4%)
 
-At 1.25 times that power the block draws about 223 mA, some 18.6 mA a
-bump on each rail (derived from run 020's 124.9 mW at 0.7 V).
+Both worst points lie at blend accumulator macros on the east side. At
+1.25 times that power the block draws about 221 mA, some 18.4 mA a bump
+on each rail (derived from run 023's 123.7 mW at 0.7 V).
 
 In the SoC the drop of the package and the SoC grid above the bumps adds
 to the block's own, so the 21 mV limit is shared between them. The
@@ -708,7 +717,14 @@ block's own drop at 1.25 times peak power comes from ``make ir-peak``
   statically with each net fed at the same points on its pads as in
   sign-off. Each rail is held to the whole 21 mV.
 
-The block's own drop at 1.25 times peak power is 11.81 mV on VDD and 11.33 mV on VSS (run 020).
+The block's own drop at 1.25 times peak power is 7.51 mV (1.07%) on VDD
+and 10.20 mV (1.46%) on VSS (run 023, ``make ir-peak``: 71.65 mW from the
+workload, cells 46.65 mW and macros 25.00 mW at their estimate, analysed at
+89.56 mW). Both worst points are on M1 at clock tree buffers,
+``clock_tree_83`` at (60.21, 148.77) um and ``clock_tree_154`` at
+(146.18, 129.60) um. The figure is an estimate, because the macros have no
+power model. Run 020, on another clock tree, gave 11.81 and 11.33 mV; the
+difference was not analysed.
 
 The SoC's drop from its supply to the block's bumps must therefore stay
 within 21 mV less the block's own drop, on each rail.
@@ -767,14 +783,17 @@ therefore carry:
 - no port budget, and no driver delay on the inputs (outputs are tables in
   the load).
 
-Run 020's views were written by the current script and are committed in
-``views/`` (the abstract, the Liberty models and the mode constraints). At
-SS their ``clk`` to ``out_valid`` arc is 640.8 ps at 1.44 fF and their
-largest ``clk`` insertion 369.2 ps on the rising edge. Run 020's ``clk``
-tree is over its limits (Clocks), so the insertion inside these models is
-not final either. Its abstract's obstruction reaches the north edge at
-y = 186.03 um, and each mode's constraints give every port delay against
-a ``-reference_pin``.
+Run 023's views were written by the current script and are committed in
+``views/`` (the abstract, the Liberty models and the mode constraints);
+they equal run 022's byte for byte. At SS their ``clk`` to ``out_valid``
+arc is 632.9 ps rising at 1.44 fF, and the ``clk`` pin's longest clock
+tree path is 305.8 ps rising and 326.8 ps falling (the shortest 227.6 and
+243.4 ps). Its abstract's obstruction reaches the north edge at
+y = 186.03 um, and each mode's constraints give every port delay against a
+``-reference_pin``. ``make views-check`` on run 023's database: the abstract passed, and
+each corner's model agreed with the database's own timing at 1,618 arcs
+within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at
+SS).
 
 The views of run 019 came from an earlier version of the script and must
 not be used. Its Liberty models have no wire delay, because the script

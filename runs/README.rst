@@ -198,9 +198,18 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,220 cells, 58.0% (own check)
+   * - :doc:`023-release-run`
+     - sign-off passes; one ``make signoff`` from a clean clone (release 1.0)
+     - +10.1 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,220 cells, 58.0% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 022 is ``routed.png``):
+layout of run 022, whose final database run 023 rebuilt byte for byte, is
+``routed.png``):
 
 .. image:: placed.png

@@ -3,16 +3,16 @@ concealer,bench_bist_cycles,2580
 concealer,bench_block_cycles,507.4
 concealer,bench_lanes,7
 concealer,block_lane_cycles,3551.8
-concealer,cell_area_um2,22230.1
+concealer,cell_area_um2,22219.7
 concealer,core_area_um2,49522.9
 concealer,die_area_um2,51503.9
 concealer,excepted_endpoints,12
 concealer,exceptions,10
-concealer,hold_slack_ns,0.006049
+concealer,hold_slack_ns,0.003724
 concealer,max_delays_ns,12.5252
 concealer,period_ns,0.84175
-concealer,power_mw,124.213
-concealer,setup_slack_ns,0.007912
+concealer,power_mw,123.724
+concealer,setup_slack_ns,0.01012
 concealer,synth_cells,136852
-concealer,timed_endpoints,136773
-concealer,wire_length_um,1.0083e+06
+concealer,timed_endpoints,136677
+concealer,wire_length_um,1.01367e+06

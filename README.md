@@ -12,15 +12,12 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off**: `signoff` ended `SIGNOFF PASS concealer: 30
-passed` on run 022's database (`runs/022`), at commit 6ef0ee2, and every
-own check passed on it. `make signoff` did not run in one piece. It ran in
-a fresh clone at 020bed6, its ECO was stopped and changed (c5ef32e) and
-the same command run again from the ECO, and `signoff` was run once more
-after the views and pending rows were committed (6ef0ee2). Synthesis,
-the scan netlist and placement equal run 020's byte for byte. Release
-1.0 is not made: the four-state test-mode check and the hand-off IR
-script were not run on this database.
+The design is **signed off**, and released as 1.0 (below). Run 023
+(`runs/023`) ran `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` once, in
+one piece, in a fresh clone of commit 2629ced with an empty build folder:
+synthesis through the ECO, the GDS, the views, then `signoff` beside our
+own checks. It ended `SIGNOFF PASS concealer: 30 passed` with every own
+check passing, in 3 h 24 min. Its databases equal run 022's.
 
 ## Targets and results
 
@@ -30,30 +27,74 @@ from placement parasitics unless the run says otherwise.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,552 lane-cycles | `make bench`, workload run, 7e299ac | met |
+| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 507.4 cycles at 7 lanes, 3,551.8 lane-cycles | `runs/023`, `signoff` bench (workload run), 2629ced | met, 544 lane-cycles to spare |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,865 synthesized, 146,900 routed, by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/022` | planned size corrected, not missed; sign-off ceiling met |
-| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `make bench`, 8e9ad5a | met |
-| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered | `runs/009`, 8e9ad5a | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; each survivor answered | `runs/007`, `runs/009` | met |
+| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,865 synthesized (13 of them macros), 146,900 standard cells routed, by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/023` | planned size corrected, not missed; sign-off ceiling met |
+| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `runs/023`, `signoff` bench | met |
+| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/023`, `signoff` coverage | met, 9.5 points to spare |
+| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/023`, `signoff` mutants | met, 5 and 20 points to spare |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal: SS 319.9 ps and 69.5 ps (335.9 ps derated), TT 255.9 and 57.8 (268.7), FF 223.4 and 52.1 (234.6) | `runs/022`, `make own-checks` | met, 30.1 ps and 10.5 ps to spare at SS |
-| `axi_clk` root delay | mean within 30 ps of `clk` | +18.4 ps (SS), +5.1 (TT), -2.6 (FF), routed | `runs/022`, `make own-checks` | met, 11.6 ps to spare |
-| global route | no overflow | 0 on every layer; setup -32.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/022` | met (overflow) |
-| utilization | 54% at floorplan | 54.7% at floorplan, 58.0% routed | `runs/022`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/022` | locked, met |
-| SLVT share | at most 28% of cells | 19.0% of 146,900 cells, routed | `runs/022`, `make own-checks` | met, 9.0 points to spare |
-| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/022`, `make scan-shift` | met |
-| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 251 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/022`, `make capture-gate` | met |
-| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/022`, `make reset-xcheck` | met |
-| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/022` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/022`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +10.1 ps at SS in func and capture (TNS 0 in every mode and corner), +7.45 ns in shift; hold +3.7 ps (FF), +11.7 ps (TT), +18.1 ps (SS); port skew on `clk` 23.1 ps at SS against 42.1 | `runs/022`, `signoff` | met, 10.1 ps of setup and 3.7 ps of hold to spare |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.304 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 43.1 ps against 60 | `runs/022`, `signoff` | met, 16 ps and 16.9 ps to spare |
-| power and IR | static drop within 2.4% at the workload's power | 123.7 mW (TT, workload); drop 1.93% VDD, 2.08% VSS | `runs/022`, `signoff` | met, 0.32 points to spare |
-| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | VDD 11.81 mV (1.69%), VSS 11.33 mV (1.62%), at 91.1 mW: workload activity of the routed netlist, macros at their estimate (an estimate: the macros have no power model); maps in `runs/ir_peak_VDD.png`, `runs/ir_peak_VSS.png` | `runs/020`, `make ir-peak` | met, 9.2 mV to spare |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/022`, `make netlist-bist` | met |
-| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/022`, `signoff` | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): SS 319.9 ps and 69.5 ps, TT 255.9 and 57.8, FF 223.4 and 52.1; derated by 1.05 (not judged): SS 335.9 and 73.0, TT 268.7 and 60.7, FF 234.6 and 54.8 | `runs/023`, `make own-checks` | met, 30.1 ps and 10.5 ps to spare at SS (14.1 ps of insertion derated) |
+| `axi_clk` root delay | mean within 30 ps of `clk` | +18.4 ps (SS), +5.1 (TT), -2.6 (FF), routed | `runs/023`, `make own-checks` | met, 11.6 ps to spare |
+| global route | no overflow | 0 on every layer; setup -32.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/023` | met (overflow) |
+| utilization | 54% at floorplan | 54.7% at floorplan, 58.0% routed | `runs/023`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/023`, `signoff` goals | locked, met |
+| SLVT share | at most 28% of cells | 19.0% of 146,900 cells, routed | `runs/023`, `make own-checks` | met, 9.0 points to spare |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/023`, `make scan-shift` | met |
+| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 251 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/023`, `make capture-gate` | met |
+| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,784 gates unknown in shift from an unknown state and in two capture pulses | `runs/023`, `make test-xcheck` | met |
+| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/023`, `make reset-xcheck` | met |
+| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/023` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/023`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +10.1 ps at SS in func and capture (TNS 0 in every mode and corner), +7.45 ns in shift; hold +3.7 ps (FF), +11.7 ps (TT), +18.1 ps (SS); port skew on `clk` 23.1 ps at SS against 42.1 | `runs/023`, `signoff` | met, 10.1 ps of setup, 3.7 ps of hold and 19.0 ps of port skew to spare |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.304 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 43.1 ps against 60 | `runs/023`, `signoff` | met, 16 ps and 16.9 ps to spare |
+| power and IR | static drop within 2.4% at the workload's power | 123.7 mW (TT, workload); drop 1.93% VDD, 2.08% VSS | `runs/023`, `signoff` | met, 0.32 points to spare |
+| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | VDD 7.51 mV (1.07%), VSS 10.20 mV (1.46%), at 89.56 mW: workload activity of the routed netlist, macros at their estimate (an estimate: the macros have no power model); maps in `runs/ir_peak_VDD.png`, `runs/ir_peak_VSS.png` | `runs/023`, `make ir-peak` | met, 10.8 mV to spare |
+| hand-off views | abstract and timing models fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at SS) | `runs/023`, `make views-check` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/023`, `make netlist-bist` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/023`, `signoff` | met |
+
+## Release 1.0
+
+- **Commit**: 2629ced. Its RTL, constraints, flow scripts, committed views
+  and sign-off configuration are the release. Later commits change only
+  this README, `doc/` and `runs/` (the run records, the pictures, and
+  `runs/signoff.csv`, which `signoff run --record` wrote from the release
+  build).
+- **Signed off**: run 023, one `make signoff` from a clean clone at that
+  commit: `SIGNOFF PASS concealer: 30 passed` and every own check passing.
+  On the same build, `signoff run --record` wrote `runs/signoff.csv`,
+  and `signoff run --release` against it ended `SIGNOFF PASS concealer:
+  30 passed`. On the same final database: `make test-xcheck` passed,
+  `make ir-peak` gave 7.51 mV on VDD and 10.20 mV on VSS against 21 mV
+  (an estimate: the macros have no power model), and `make views-check`
+  passed (the abstract, and the models at SS, TT and FF).
+- **Targets**: the table above; each row that names `runs/023` was
+  measured on the release build.
+- **Views**: `make flow-views` (after `make flow-gds`) writes the GDS, the
+  abstract LEF, the netlist, the top constraints of each mode, and Liberty
+  and SPEF at SS, TT and FF into `build/flow/views/`; `make views-check`
+  checks the abstract and the models, and `make views-commit` copies the
+  small views into `views/`. The views in `views/` equal the release
+  build's byte for byte, and `signoff` holds them to the build
+  (`rebuilt`). How the SoC uses them is in `doc/integration.rst`.
+- **Open**, none of which fails a limit:
+  - the blend path (`blend.beat_c` to `blend.write_data`) meets setup at
+    SS only through the ECO's useful skew, not by a fix at its cause;
+  - `scan_en` is held constant in every timed mode, so its own
+    transitions are untimed and the SoC keeps 10 ns between a shift edge
+    and a capture pulse (`doc/integration.rst`, Test);
+  - hold at FF is +3.7 ps, thinner than run 019's +6.0 ps, because the
+    ECO's useful skew does not look at a flop's scan-input hold
+    (`runs/023`); flat timing at the SoC top may read a block's hold a few
+    picoseconds worse than the block alone;
+  - the macros have typical views only, so macro timing at SS and FF, and
+    macro power, are estimates;
+  - the peak-power figure rests on the testbench's workload run, whose
+    sub-sample phases are not uniform (`doc/plan.rst`, Power);
+  - placement is not bit-for-bit repeatable: one cell's orientation
+    differed between runs 022 and 023, and the tree stage made the two
+    equal again.
 
 ## Documents
 
@@ -87,18 +128,19 @@ The project needs these tools on the machine, and installs none of them:
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (8 min at two threads on run 020's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (5 min 30 s at eight threads on run 023's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
-| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (41 min on run 020's database, most of it the Verilator build) |
+| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (31 min on run 023's database, most of it the Verilator build) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, and each corner's model against the database's own timing |
-| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (44 min on run 020's database, outside `make own-checks` for its length; pass there, 0 of 1,807 gates unknown) |
-| `make signoff` | everything above from a clean checkout, the views, then `signoff run` in full beside `make -k own-checks` (run 022 ran it from a clean clone, in two invocations and a third `signoff` run) |
+| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (32 min on run 023's database, outside `make own-checks` for its length; pass there, 0 of 1,784 gates unknown) |
+| `make signoff` | the flow from a clean checkout to the GDS, the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 023: one invocation in a clean clone, 3 h 24 min at eight flow threads and seven sign-off threads, 30.1 GB at most) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks) run side by side. A clean-clone run
-of `.ci/run` with an empty HOME took 20 min 48 s at c5ef32e, while run
-022's ECO (8 threads) shared the machine.
+of `.ci/run` with an empty HOME took 19 min 45 s on this tree, less the
+sentences that give the `--release` result, while a 12-thread `signoff`
+run shared the machine.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
