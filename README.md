@@ -33,7 +33,7 @@ from placement parasitics unless the run says otherwise.
 | testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `runs/023`, `signoff` bench | met |
 | coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/023`, `signoff` coverage | met, 9.5 points to spare |
 | mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/023`, `signoff` mutants | met, 5 and 20 points to spare |
-| placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met |
+| placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met, 44.0 ps to spare |
 | clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): SS 319.9 ps and 69.5 ps, TT 255.9 and 57.8, FF 223.4 and 52.1; derated by 1.05 (not judged): SS 335.9 and 73.0, TT 268.7 and 60.7, FF 234.6 and 54.8 | `runs/023`, `make own-checks` | met, 30.1 ps and 10.5 ps to spare at SS (14.1 ps of insertion derated) |
 | `axi_clk` root delay | mean within 30 ps of `clk` | +18.4 ps (SS), +5.1 (TT), -2.6 (FF), routed | `runs/023`, `make own-checks` | met, 11.6 ps to spare |
 | global route | no overflow | 0 on every layer; setup -32.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/023` | met (overflow) |
