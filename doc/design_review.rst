@@ -214,13 +214,15 @@ Its findings and what was done about each follow.
      - moderate
      - The interface specification states launch-off-capture, with
        ``scan_en`` changing only while both clocks are idle and a shift
-       period on either side of capture. Timing ``scan_en`` as an input
-       of the ``shift`` mode was proposed. A timing trial on run 020's
-       final database, in ``shift`` without the case analysis on
-       ``scan_en`` and with its 2 ns budget, found no endpoint from
-       ``scan_en`` under 0 ps of setup or hold at SS or FF. The sign-off
-       modes do not time it yet, so it stays open.
-     - not covered in sign-off (open)
+       period on either side of capture. The ``shift`` mode now times
+       ``scan_en`` as an input with the shift ports' 2 ns budget at
+       10 ns, to the SE pin of every scan flop and clock gate (23,574
+       endpoints), in place of the case analysis that held it at 1. The
+       flow keeps its 8 ns bound on ``scan_en`` and now checks its hold.
+       On run 023's final database these constraints gave ``scan_en`` a
+       worst setup slack of +6,724 ps at SS and a worst hold slack of
+       +40.5 ps at FF (``signoff run --only timing``).
+     - ``signoff`` timing of ``shift`` at SS, TT and FF
    * - 20
      - At the start of shift the gates' enables are unknown, and a gate
        whose output went unknown would corrupt its chain segment.

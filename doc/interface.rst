@@ -146,8 +146,9 @@ to 100 MHz and every clock gate is open. With ``scan_en`` at 0 each clock
 gate follows its functional enable, and capture is launch-off-capture at
 the functional clocks. ``scan_en`` must change only while both clocks are
 idle low, with at least one shift period (10 ns) from the last shift edge
-to the launch pulse and from the capture pulse to the next shift edge,
-because every timed mode holds ``scan_en`` constant. A capture has at
+to the launch pulse and from the capture pulse to the next shift edge.
+``scan_en`` is timed as a shift-mode input, with 2 ns of the 10 ns period
+outside the block like the other test ports. A capture has at
 most two ``clk`` pulses, since a third can leave clock gates of the
 selector unknown while the macros hold unknown data.
 

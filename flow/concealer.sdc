@@ -39,19 +39,19 @@ if {$concealer_mode eq "capture"} {
 if {$concealer_mode eq "shift"} {
     # Shift runs with the resets and clock gates forced as in capture.
     set_case_analysis 1 [get_ports test_mode]
-    # Shift moves data along the chains.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 if {$concealer_mode eq "flow"} {
     # The flow leaves test_mode and scan_en free, so that the capture and shift
-    # register paths are repaired together with the functional ones. Both pins
-    # are static in every mode that signoff times. A scan enable change must
-    # still settle within one shift cycle, so paths from them are bound to the
-    # 10 ns shift period less its 2 ns port budget. Their hold is not checked,
-    # so that no hold buffers go into those fanout trees.
+    # register paths are repaired together with the functional ones. Both
+    # change only between shift cycles, so at the functional period their
+    # paths are bound to the 10 ns shift period less its 2 ns port budget, as
+    # the shift mode times scan_en.
     set_max_delay 8000 -from [get_ports {test_mode scan_en}]
-    set_false_path -hold -from [get_ports {test_mode scan_en}]
+    # test_mode is static in every mode that signoff times, so its hold is not
+    # checked and no hold buffers go into its fanout tree. scan_en keeps its
+    # hold check, as in the shift mode.
+    set_false_path -hold -from [get_ports test_mode]
     # Repair splits wide nets, since the select registers of the matcher
     # fanned out to over 200 loads behind three buffers (run 015).
     set_max_fanout 32 [current_design]
