@@ -37,5 +37,7 @@ set setup_margin 10
 set hold_margin 10
 
 # The ECO on the routed database repairs hold to this margin, in ps, on
-# extracted parasitics.
-set eco_hold_margin 8
+# extracted parasitics. Its own route costs the repaired endpoints up to
+# 2.3 ps (run 023: blend.accumulator[2].memory.memory/wdata_in[26] repaired
+# to 8.0 ps at FF, 5.7 ps routed), so the margin keeps 6 ps after it.
+set eco_hold_margin 10

@@ -8,13 +8,13 @@
 # rebuffering.
 #
 # delay_late_captures takes the flops whose D pin has less than
-# eco_skew_setup of setup slack at the slow corner, keeps those whose D pin
-# has at least eco_skew_hold of hold slack at the fast corner, whose outputs
-# have at least eco_skew_output of setup slack, and whose clock arrives
-# early enough for the bounds below (late, derated, at the slow corner), and
-# hangs them on a new clock buffer below their leaf driver, one buffer for
-# each leaf net. The buffer's delay moves their capture edge later at every
-# corner.
+# eco_skew_setup of setup slack at the slow corner, keeps those whose D and
+# SE pins have at least eco_skew_hold of hold slack at the fast corner, whose
+# outputs have at least eco_skew_output of setup slack, and whose clock
+# arrives early enough for the bounds below (late, derated, at the slow
+# corner), and hangs them on a new clock buffer below their leaf driver, one
+# buffer for each leaf net. The buffer's delay moves their capture edge later
+# at every corner.
 #
 # The buffer is an RVT BUFx12f, about 28 ps at SS with ten flops. On the
 # routed database of run 017 an SLVT one, about 14 ps, took the worst
@@ -28,6 +28,17 @@ set eco_skew_retry 5.0
 set eco_skew_hold 30.0
 set eco_skew_output 100.0
 set eco_skew_master BUFx12f_ASAP7_75t_R
+
+# The scan input of a delayed flop is reached from the chain's previous flop
+# through a short wire. Run 023 admitted flops by their D pin alone, and the
+# ECO then read their SI hold at 8.0 to 11.5 ps at the fast corner, above
+# the hold repair's margin, while the routed block gave 3.7 to 7.1 ps: the
+# ECO read the delayed clock 5 to 7 ps early (matcher1.left_ring_2[5] at
+# 329.0 ps against 335.9 ps routed, slow corner), on a clock net that had no
+# extracted parasitics yet. An SI pin under eco_skew_hold therefore gets a
+# delay buffer of its own before the flop is delayed. The buffer lies on the
+# scan path only, which has the 10 ns shift period.
+set eco_scan_hold_master BUFx2_ASAP7_75t_R
 
 # A buffer adds at most about eco_skew_delay. A flop takes one only while its
 # clock, so delayed, stays eco_tree_margin inside the tree's own limits of
@@ -128,6 +139,7 @@ proc delay_late_captures {} {
     puts [format "useful skew: flops clocked by %.1f ps, and registers on port paths by %.1f ps, may take a buffer" \
         $tree_latest $port_latest]
     set groups {}
+    set scan_delays {}
     set refused 0
     foreach endpoint $endpoints {
         lassign $endpoint pin slack
@@ -148,6 +160,17 @@ proc delay_late_captures {} {
             error "useful skew: $inst_name is clocked by [$clock_net getName], not a clock net"
         }
         set hold [get_property $pin slack_min]
+        set scan_pin {}
+        foreach other [get_pins -of_objects $sta_inst] {
+            switch [get_property $other lib_pin_name] {
+                SE {
+                    set hold [expr {min($hold, [get_property $other slack_min])}]
+                }
+                SI {
+                    set scan_pin $other
+                }
+            }
+        }
         set output_slack {}
         foreach other [get_pins -of_objects $sta_inst] {
             if {[get_property $other direction] eq "output"} {
@@ -172,9 +195,23 @@ proc delay_late_captures {} {
                 $inst_name $arrival $port_latest]
             continue
         }
+        if {$scan_pin ne "" && [get_property $scan_pin slack_min] < $::eco_skew_hold} {
+            lappend scan_delays $scan_pin
+            puts [format "useful skew: %s scan input hold %.1f ps, delay buffer added" \
+                $inst_name [get_property $scan_pin slack_min]]
+        }
         dict lappend groups [$clock_net getName] [list $inst $clock_pin]
         puts [format "useful skew: %s setup %.1f ps, hold %.1f ps, output setup %.1f ps, clock %.1f ps" \
             $inst_name $slack $hold $output_slack $arrival]
+    }
+    set count 0
+    foreach pin $scan_delays {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm SI]
+        lassign [$iterm getAvgXY] found x y
+        incr count
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $::eco_scan_hold_master \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_scan_$count -net_name eco_scan_$count
     }
     set count 0
     dict for {net_name insts} $groups {
@@ -206,6 +243,6 @@ proc delay_late_captures {} {
         puts [format "useful skew: %s on %s drives %d flops, at (%.2f, %.2f) um" \
             [$buffer getName] $net_name [llength $insts] $x $y]
     }
-    puts "useful skew: $count buffers, $refused endpoints left as they were"
+    puts "useful skew: $count buffers, [llength $scan_delays] scan input delays, $refused endpoints left as they were"
     return $count
 }
