@@ -581,25 +581,85 @@ accumulator and 4.48% on VSS at the cost store. Trials on its placement
 
 The hand-off figure is the static drop at 1.25 times peak power against 3%
 of the supply (21 mV), from ``make ir-peak`` (scripts/ir_peak.sh). Peak
-power is taken from the testbench's ``workload`` run, which is close to
-the peak case but not the same:
+power is taken from the testbench's ``workload`` run, whose vectors
+``model/gen_cases.py`` draws to match the peak case:
 
-- Every block has eight distinct valid candidates (the case's generator
-  redraws a block until all eight survive pruning), the fill port has no
-  gaps, the output is never held, and both engines blend in every block
-  (20 of 32 blocks split their hypotheses two and two, 12 three and one).
-- The quarter-sample phases follow from random vectors around a true
-  motion, so they are not uniform: 35% of the blended hypotheses are
-  whole-sample horizontally, against 25% for random phases. A whole-sample
-  hypothesis multiplies most taps by zero, so the workload may draw less
-  than the peak. The difference was not measured.
+- Every block has eight distinct valid candidates (the generator redraws a
+  block until all eight survive pruning), the fill port has no gaps and
+  the output is never held. Both engines blend in every block: 16 of 32
+  blocks split their hypotheses two and two, 16 three and one.
+- Every descriptor vector gets a horizontal and a vertical quarter-sample
+  phase, each drawn uniformly, and the chroma eighth-sample phases follow
+  from the vector. Phases 2 and 3 are placed below the whole-sample
+  position that the vector rounds to, so that the ring cost favours no
+  phase.
+- Within a run the chosen vector of a block returns as the next block's
+  left candidate, so a few vectors fill many blends, and the blended
+  phase shares of one seed can lie 10 points or more from uniform. The
+  generator therefore takes the first seed from 112 whose four horizontal
+  and four vertical shares all lie within 4 points of 25%, asserts it,
+  and prints the histogram below.
 - The activity is taken from the run's steady part, from the fourth
   trailer on, which leaves out reset and the first window fill but keeps
   one new-run start (a 2160p row has one in 240 blocks).
 
-A case with uniform phases would need a case argument in the testbench,
-which holds its twelve runs. It was not added, so the peak figure rests on
-the workload run as described.
+The 128 blended hypotheses have these luma phases, in percent, against
+6.25% for each pair and 25% for each phase with uniform phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertical
+     - horizontal 0
+     - 1
+     - 2
+     - 3
+     - all
+   * - 0
+     - 4.7
+     - 4.7
+     - 9.4
+     - 8.6
+     - 27.3
+   * - 1
+     - 14.8
+     - 3.9
+     - 0.8
+     - 2.3
+     - 21.9
+   * - 2
+     - 3.1
+     - 3.1
+     - 7.0
+     - 10.9
+     - 24.2
+   * - 3
+     - 6.2
+     - 10.9
+     - 5.5
+     - 3.9
+     - 26.6
+   * - all
+     - 28.9
+     - 22.7
+     - 22.7
+     - 25.8
+     -
+
+Whole-sample hypotheses are 28.9% horizontally and 27.3% vertically, and
+4.7% in both directions (6.25% uniform). The earlier vectors, drawn around
+a true motion, gave 35.2% and 32.8%. In chroma, 25.8% are whole-sample
+horizontally and 10.9% vertically, against 12.5%.
+
+On run 023's final database, ``signoff`` gives 123.3 mW with these vectors
+against 123.7 mW with the earlier ones: the cells draw 45.3 mW instead of
+45.7 mW, and the macros 78.0 mW in both. Four more blocks of three passes
+(16 against 12) make the run 3.2% longer, so the cells spend 2.2% more
+energy on the same 32 blocks at about the same power. The static drop is
+unchanged at 1.93% on VDD and 2.08% on VSS, both at an accumulator. In
+``make ir-peak`` on the same database the cells draw 46.2 mW in the steady
+part instead of 46.7 mW, and the drop at 1.25 times is 7.44 mV on VDD and
+10.20 mV on VSS, against 7.51 and 10.20 mV.
 
 Test
 ----
@@ -617,8 +677,9 @@ Test
   block the reset edge.
 - Capture is launch-off-capture at the functional clocks. ``scan_en``
   changes only with both clocks idle low and a shift period on either
-  side (interface specification, ports), since every timed mode holds it
-  constant.
+  side (interface specification, ports). The ``shift`` mode times it as
+  an input with the 2 ns port budget, and ``func`` and ``capture`` hold it
+  at 0.
 - The memory BIST runs March C- on all 13 macros in parallel, reports
   pass and fail a macro, and is shown in the testbench on RTL and on the
   final netlist, with one run that plants a stuck bit in a macro model.

@@ -142,6 +142,33 @@ def full_vectors(ctx):
     return natural_vectors(ctx, drop=0.0, far_share=0.25)
 
 
+# Whole-sample reach that keeps every quarter-sample vector inside the clamp range
+REACH_X, REACH_Y = 12, 20
+
+
+def with_phase(ctx, whole):
+    """A quarter-sample coordinate at a whole-sample position, its phase drawn uniformly.
+
+    Phases 2 and 3 are taken from the position below, because the ring cost rounds them up.
+    Every phase then rounds to the same position, so cost and rank do not favour any phase.
+    """
+    phase = int(ctx.rng.integers(0, 4))
+    return 4 * whole + (phase if phase < 2 else phase - 4)
+
+
+def random_phase_vectors(ctx, spread=3, far_share=0.25):
+    fields = {name: [None, None] for name in ("left", "top", "topright", "col")}
+    for reference in range(2):
+        tx, ty = ctx.scene.true_vector(reference)
+        for name in fields:
+            if ctx.rng.random() < far_share:
+                x, y = ctx.rng.integers(-REACH_X, REACH_X + 1), ctx.rng.integers(-REACH_Y, REACH_Y + 1)
+            else:
+                x, y = tx // 4 + ctx.rng.integers(-spread, spread + 1), ty // 4 + ctx.rng.integers(-spread, spread + 1)
+            fields[name][reference] = (with_phase(ctx, int(x)), with_phase(ctx, int(y)))
+    return fields, 0xFF
+
+
 EXTREMES = [-4096, 4095, -1000, 999, -53, -52, 51, 52, -85, -84, 83, 84, 0, -1, 1, 2, -2]
 
 
@@ -317,14 +344,59 @@ def case_smoke():
     return case
 
 
+def blended_vectors(results):
+    return np.array([result.slots[slot][1] for result in results for slot in result.ranked[:4]])
+
+
+def phase_table(vectors):
+    """Luma phase pairs of the blended hypotheses in %, and the whole-sample shares of luma and chroma."""
+    counts = np.zeros((4, 4), dtype=np.int64)
+    np.add.at(counts, (vectors[:, 1] & 3, vectors[:, 0] & 3), 1)
+    share = 100 * counts / len(vectors)
+    lines = [f"{len(vectors)} blended hypotheses, luma phase pairs in % (uniform 6.25 a pair, 25.0 a phase)",
+             "           " + "".join(f"  x={x}" for x in range(4)) + "    all"]
+    for y in range(4):
+        lines.append(f"      y={y}  " + "".join(f"{share[y, x]:5.1f}" for x in range(4)) + f"  {share[y].sum():5.1f}")
+    lines.append("      all  " + "".join(f"{share[:, x].sum():5.1f}" for x in range(4)))
+    lines.append(f"luma whole-sample: horizontal {share[:, 0].sum():.1f}%, vertical {share[0].sum():.1f}%, "
+                 f"both {share[0, 0]:.1f}% (uniform 25.0, 25.0, 6.25)")
+    chroma = 100 * ((vectors & 7) == 0).mean(axis=0)
+    lines.append(f"chroma whole-sample: horizontal {chroma[0]:.1f}%, vertical {chroma[1]:.1f}% (uniform 12.5)")
+    return lines
+
+
+def engine_split(results):
+    """Blocks by the larger of the two engines' hypothesis counts."""
+    split = {}
+    for result in results:
+        first = sum(slot < 4 for slot in result.ranked[:4])
+        larger = max(first, len(result.ranked[:4]) - first)
+        split[larger] = split.get(larger, 0) + 1
+    return split
+
+
+# Within a run the chosen vector comes back as the next block's left candidate, so a few vectors
+# fill many blends, and one seed's phase shares can lie 10 points or more from uniform. The seed
+# is the first from 112 whose four horizontal and four vertical phase shares all lie within
+# 4 points of 25%. The assertion in case_workload holds it there.
+WORKLOAD_SEED = 356
+
+
 def case_workload():
-    """Two whole block rows back to back, every block with eight distinct candidates."""
-    case = CaseBuilder("workload", Scene(12, motions=((2, -3), (-4, 5))), 112)
-    plan = Block(vectors=full_vectors, accept=all_candidates)
+    """Two whole block rows back to back, every block with eight distinct candidates at random phases."""
+    case = CaseBuilder("workload", Scene(12, motions=((2, -3), (-4, 5))), WORKLOAD_SEED)
+    plan = Block(vectors=random_phase_vectors, accept=all_candidates)
     case.segment()
     case.run(1, 0, natural_run(COLUMNS, plan))
     case.run(2, 0, natural_run(COLUMNS, plan))
-    case.close()
+    results = case.close()
+
+    vectors = blended_vectors(results)
+    case.notes += phase_table(vectors)
+    split = engine_split(results)
+    case.notes.append("blocks by passes: " + ", ".join(f"{split[passes]} at {passes}" for passes in sorted(split)))
+    shares = np.array([[((vectors[:, axis] & 3) == phase).mean() for phase in range(4)] for axis in range(2)])
+    assert (abs(shares - 0.25) <= 0.04).all(), f"workload: phase shares {shares.round(3)}, not all within 4 points of 0.25"
     return case
 
 
@@ -504,6 +576,8 @@ def main():
         total += size
         blocks = sum(segment[3] for segment in case.segments)
         print(f"{name:14s} {len(case.segments)} segments {blocks:3d} blocks {size / 1024:8.1f} KiB")
+        for line in case.notes:
+            print(f"{'':14s} {line}")
     print(f"{'total':14s} {total / 1024:.1f} KiB")
 
 
