@@ -561,8 +561,10 @@ testable.
   mode.
 - ``scan_en`` changes only while both clocks are idle low, with at least
   10 ns from the last shift edge to the launch pulse and from the capture
-  pulse to the next shift edge, because every timed mode holds it
-  constant.
+  pulse to the next shift edge. It is timed in the ``shift`` mode as an
+  input with the shift ports' 2 ns budget at 10 ns, to the SE pin of every
+  scan flop and clock gate. On run 023's final database that gave a worst
+  setup slack of +6,724 ps at SS and a worst hold slack of +40.5 ps at FF.
 
 Scan flops are SDFH cells, which have only an inverted output, so every
 stage inverts. A chain of odd length delivers the complement of what was
@@ -763,7 +765,85 @@ The mode constraints keep the clocks, the case analysis, the reset bounds
 and the port budgets, each budget against the register nearest the mean
 clock arrival (``-reference_pin``). They leave out the clock uncertainty,
 the derates, the input drivers and the output loads, which are the top's
-own.
+own, and they do not propagate the clocks.
+
+Reading the constraints
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every ``-reference_pin`` is the clock pin of a register inside the block,
+so the mode constraints can only be read where the block's own netlist is
+loaded. They are meant to be read in one way:
+
+- with the block's routed netlist (``concealer.v``) and the parasitics of
+  the corner (``concealer_<corner>.spef``), either for the block alone or
+  with the block flat in the top's netlist,
+- with one mode and one corner a session, because OpenSTA can neither
+  replace nor unset an input delay that has a reference pin,
+- with propagated clocks, so that each budget counts from the clock
+  arrival at its reference register and not from the ideal edge.
+
+In a flat top every name is taken below the block's instance, and the port
+budgets are dropped, since the top's own paths run through the block's
+pins.
+
+Timing against the models
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A top that times the block through its Liberty model has no register pin
+to refer to and reads none of the mode constraints. It uses the model's
+arcs instead. Each setup, hold and clock-to-output arc counts from the
+edge at the ``clk`` or ``axi_clk`` pin and already contains the block's
+clock insertion and its own part of the port path, so the top times its
+side of every port path against the arcs and needs no budget from the
+block. The top sets no latency for the block's tree, so the insertion is
+not counted twice, and balances the registers that talk to the block
+against the insertion below.
+
+.. list-table:: Clock insertion in run 023's models, rising edge at the pin
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - clock
+     - corner
+     - model clock tree path, min / max (ps)
+     - flops, from the Clocks table, min / max (ps)
+   * - ``clk``
+     - SS
+     - 227.6 / 305.8
+     - 250.4 / 319.9
+   * - ``clk``
+     - TT
+     - 182.1 / 246.5
+     - 198.1 / 255.9
+   * - ``clk``
+     - FF
+     - 159.1 / 216.8
+     - 171.2 / 223.4
+   * - ``axi_clk``
+     - SS
+     - 274.8 / 309.5
+     - 298.8 / 324.1
+   * - ``axi_clk``
+     - TT
+     - 213.3 / 244.7
+     - 229.3 / 254.3
+   * - ``axi_clk``
+     - FF
+     - 180.5 / 210.0
+     - 191.9 / 216.8
+
+Both columns are nominal. The model's figures are its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, written with an
+ideal edge at the pin. The Clocks table drives the pin through a BUFx2 and
+counts the flops only, and its figures lie 7 to 24 ps higher. We did not split that difference
+further. Note that the setup and hold arcs are scalars, so the SoC's clock
+transition at the pin does not change them. The models are written in
+``func`` only and have no arc at ``test_mode`` or ``scan_en``, so the
+``capture`` and ``shift`` modes are timed with the netlist and the mode
+constraints.
+
+Building the views
+^^^^^^^^^^^^^^^^^^
 
 ``flow/tcl/10_views.tcl`` works one corner at a time, in an OpenROAD
 session of its own, because a model written with several corners loaded
@@ -794,6 +874,24 @@ y = 186.03 um, and each mode's constraints give every port delay against a
 each corner's model agreed with the database's own timing at 1,618 arcs
 within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at
 SS).
+
+``make views-check`` also reads each mode's constraints in the way given
+above, on the hand-off netlist with the TT Liberty, one mode a session
+(``scripts/check_view_sdc.tcl``). It reads no parasitics, since none of
+its findings depends on wire delay. It fails on any message from the
+reader (a name that matches nothing, an unknown pin or command), on an
+input other than a clock without an input delay, an output without an
+output delay, an unclocked register or an unconstrained endpoint, and on a
+missing file. On run 023's views the ``func`` and ``capture`` constraints
+read without a message, with all 364 inputs other than the clocks and all
+143 outputs constrained and no endpoint unconstrained. The ``shift``
+constraints failed. They hold ``scan_en`` at 1, and OpenSTA then takes the
+output of every clock gate as constant, so no clock reaches the registers
+behind the gates, the ``clk`` reference register among them. That left
+31,597 endpoints unconstrained, among them 80 ``out_data`` and 14
+``scan_out`` ports. The same file without that case analysis passed. A
+copy of the ``func`` constraints with ``desc_valid`` misspelt failed on
+two STA-0366 warnings and on ``desc_valid`` without an input delay.
 
 The views of run 019 came from an earlier version of the script and must
 not be used. Its Liberty models have no wire delay, because the script

@@ -3,14 +3,16 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/concealer_$(corner).
 COMMITTED_VIEWS = concealer.lef $(foreach corner,$(VIEW_CORNERS),concealer_$(corner).lib) \
 	$(foreach mode,func capture shift,concealer_$(mode).sdc)
 
-.PHONY: views-check views-check-abstract views-check-models views-commit
+.PHONY: views-check views-check-abstract views-check-models views-check-sdc views-commit
 
 # VIEW CHECKS
 # The abstract is placed in an empty top die and held to the netlist's ports,
 # the port table and the bump grid. Each corner's model is held to the final
-# database's own timing at that corner, in a session of its own. Every corner
-# is checked before the target fails.
-views-check: views-check-abstract views-check-models
+# database's own timing at that corner, in a session of its own. Each mode's
+# constraints are read on the hand-off netlist at TT, one mode a session, and
+# must read without a message and leave no port or endpoint unconstrained.
+# Every corner and mode is checked before the target fails.
+views-check: views-check-abstract views-check-models views-check-sdc
 
 views-check-abstract: $(VIEWS_BUILD)/concealer_TT.lib
 	@mkdir -p $(FLOW_LOGS)
@@ -22,6 +24,13 @@ views-check-models: $(VIEW_LIBS)
 	status=0; for corner in $(VIEW_CORNERS); do \
 		set -o pipefail; CHECK_DB=$(FLOW_BUILD)/09_final.odb VIEWS=$(VIEWS_BUILD) VIEW_CORNER=$$corner \
 			$(OPENROAD) scripts/check_timing_model.tcl 2>&1 | tee $(FLOW_LOGS)/check_timing_model_$$corner.log || status=1; \
+	done; exit $$status
+
+views-check-sdc: $(VIEWS_BUILD)/concealer_TT.lib
+	@mkdir -p $(FLOW_LOGS)
+	status=0; for mode in func capture shift; do \
+		set -o pipefail; VIEWS=$(VIEWS_BUILD) VIEW_MODE=$$mode VIEW_CORNER=TT \
+			$(OPENROAD) scripts/check_view_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/check_view_sdc_$$mode.log || status=1; \
 	done; exit $$status
 
 # COMMITTED VIEWS
