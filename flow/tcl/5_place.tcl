@@ -96,6 +96,10 @@ puts "place: [llength $core_flops] flops in 16 chains of up to $length on clk, [
 buffer_ports -inputs -outputs
 
 # REPAIR
+# Placement ends without optimize_mirroring. Its choice depends on where the
+# database's objects lie in memory, so runs 022 and 023 mirrored different
+# cells from the same database. The tree stage's detailed placement turns
+# every cell back to its row's orientation anyway.
 if {$quick} {
     detailed_placement
 } else {
@@ -105,7 +109,6 @@ if {$quick} {
     estimate_parasitics -placement
     repair_timing -setup -repair_tns 0 -max_passes 10
     detailed_placement
-    optimize_mirroring
 }
 
 # CHECKS
