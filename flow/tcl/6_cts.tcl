@@ -232,6 +232,52 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BLEND LAUNCH BRANCH
+# blend.beat_c sits behind a clock gate and selects the accumulator word for
+# every blend.write_data flop, which has no gate, through 24 cells. The path
+# met setup at placement, but run 023's tree clocked beat_c 14 ps after the
+# earliest write_data flops, and 56 ps after them with derate, because the
+# two part right below the east branch's first buffer, and it missed by
+# 19.2 ps at SS. The gates of beat_c therefore skip their bottom buffer and
+# hang on its input, which clocks them about one buffer ahead of the flops
+# around them. Leaf sizing would step them down to the others' time again,
+# so they keep their full size.
+set launch_gates {}
+foreach pin [get_pins -of_objects [get_cells blend.beat_c*] -filter "lib_pin_name==CLK"] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[get_full_name $pin] is not clocked by a clock gate"
+    }
+    set gate [$driver getInst]
+    if {$gate ni $launch_gates} {
+        lappend launch_gates $gate
+    }
+}
+if {![llength $launch_gates]} {
+    error "no blend.beat_c flop found"
+}
+foreach gate $launch_gates {
+    set clock_iterm [$gate findITerm CLK]
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_tree_* [[$driver getInst] getName]]} {
+        error "[$gate getName] is not driven by a tree buffer"
+    }
+    set bottom [$driver getInst]
+    set net [[$bottom findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts "cts: [$gate getName] of blend.beat_c moved from [$bottom getName] to [$net getName]"
+
+    # A bottom buffer left without loads goes, with its net.
+    set bottom_net [[$bottom findITerm Y] getNet]
+    if {[llength [$bottom_net getITerms]] == 1 && ![llength [$bottom_net getBTerms]]} {
+        puts "cts: [$bottom getName] has no load left and is removed"
+        odb::dbInst_destroy $bottom
+        odb::dbNet_destroy $bottom_net
+    }
+}
+estimate_parasitics -placement
+
 # LEAF SIZING
 # Every leaf driver starts at the strongest size of its kind. A driver whose
 # flops see the clock well before most is then stepped down, and one well
@@ -251,6 +297,9 @@ set sizing_window 8.0
 set sizing_slew 60.0
 set lowered {}
 set settled {}
+foreach gate $launch_gates {
+    dict set settled [$gate getName] 1
+}
 
 for {set pass 1} {$pass <= 4} {incr pass} {
     set arrivals {}
