@@ -6,6 +6,14 @@ source flow/tcl/supplies.tcl
 set ::clock_tree_built 1
 read_constraints flow/concealer_flow.sdc
 source $::env(FLOW_SETTINGS)
+
+# The flow's fanout limit of 32 guides repair up to global route. On the
+# routed block a split net is rebuffering on estimated wires: in run 024
+# the ECO put a BUFx6f under place10707 (33 loads), read setup at +8.7 ps
+# at SS, and the routed block gave matcher1.edge_difference_2[7][7] -9.8 ps
+# through it. Here, as in sign-off, fanout has no limit, and repair_design
+# mends slew and capacitance only.
+set_max_fanout 100000 [current_design]
 source flow/tcl/eco_skew.tcl
 source flow/tcl/eco_ports.tcl
 set_propagated_clock [all_clocks]
