@@ -12,12 +12,13 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off**, and released as 1.0 (below). Run 023
-(`runs/023`) ran `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` once, in
-one piece, in a fresh clone of commit 2629ced with an empty build folder:
-synthesis through the ECO, the GDS, the views, then `signoff` beside our
-own checks. It ended `SIGNOFF PASS concealer: 30 passed` with every own
-check passing, in 3 h 24 min. Its databases equal run 022's.
+The design is **signed off** as release 1.0 (below): run 023 (`runs/023`)
+ran `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` once, in one piece, in
+a fresh clone of commit 2629ced with an empty build folder, and ended
+`SIGNOFF PASS concealer: 30 passed` with every own check passing, in
+3 h 24 min. The target table below is release 1.0's. Main has since taken
+the changes for release 1.1 (below), which run 024 built in full; 1.1 is
+not signed off until its own release run has passed.
 
 ## Targets and results
 
@@ -96,6 +97,45 @@ from placement parasitics unless the run says otherwise.
     differed between runs 022 and 023, and the tree stage made the two
     equal again.
 
+## Release 1.1 (in preparation)
+
+Main carries these changes over release 1.0, each aimed at one of its
+open items. Run 024 (`runs/024`) built them in one `make signoff` from a
+fresh clone of 53aa5ca, up to a setup miss after the ECO, against which
+the last change is made.
+
+- `scan_en` is timed: the `shift` mode takes it as an input with the shift
+  ports' 2 ns budget at 10 ns, to the SE pin of every scan flop and clock
+  gate, and the flow checks its hold (review finding 19). On run 023's
+  database: worst setup +6,724 ps at SS, worst hold +40.5 ps at FF.
+- The ECO's useful skew looks at every data pin: a flop needs 30 ps of
+  hold at D and SE, an SI pin under 30 ps gets a BUFx2 first, and hold is
+  repaired to 10 ps. The ECO on run 023's routed database gave hold +7.6 ps
+  at FF (release 1.0: +3.7 ps).
+- The blend path is closed at its cause: the tree stage hangs the clock
+  gates of `blend.beat_c` one buffer higher. Run 024: setup -2.9 ps at SS
+  after the tree (release 1.0: -19.2), +6.5 ps before the ECO (-8.6).
+- The `workload` case draws every vector's quarter-sample phases
+  uniformly, with eight distinct valid candidates a block
+  (`doc/plan.rst`, Power grid): 123.3 mW and the same drop as before on
+  run 023's database, `block_lane_cycles` 3,626.7 of 4,096.
+- Placement ends without `optimize_mirroring`, whose choice followed the
+  heap's layout. Three placements from equal inputs were equal byte for
+  byte; run 024's differs from them in 6 bytes of an internal table, with
+  an equal DEF.
+- `make views-check` also reads each mode's constraints on the hand-off
+  netlist, the one way they can be read (`doc/integration.rst`, Views).
+- The ECO lifts the flow's fanout limit, since in run 024 its split of a
+  33-load net cost 18 ps of setup after the route (-9.8 ps at SS).
+
+Still to do for 1.1: a full run with the last change, whose views and
+`signoff` record are committed (`views/` and `runs/signoff.csv` are still
+release 1.0's, so `signoff` fails `rebuilt` and `record` on main until
+then), the release run from a fresh clone, `signoff --release`, and the
+hand-off checks on its database. Still open beyond 1.1: the macros have
+typical views only, so macro timing at SS and FF and macro power are
+estimates.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the schedule, memories,
@@ -132,7 +172,7 @@ The project needs these tools on the machine, and installs none of them:
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
 | `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (31 min on run 023's database, most of it the Verilator build) |
-| `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, and each corner's model against the database's own timing |
+| `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
 | `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (32 min on run 023's database, outside `make own-checks` for its length; pass there, 0 of 1,784 gates unknown) |
 | `make signoff` | the flow from a clean checkout to the GDS, the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 023: one invocation in a clean clone, 3 h 24 min at eight flow threads and seven sign-off threads, 30.1 GB at most) |
 
