@@ -206,6 +206,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,220 cells, 58.0% (own check)
+   * - :doc:`024-release-candidate`
+     - ECO on the routed database, twice; ``signoff`` not run (release 1.1 changes)
+     - +13.6 (SS, flow's extracted view, second ECO)
+     - 0
+     - +7.6 (FF, flow's view)
+     - 0
+     - 0 (router)
+     -
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed

@@ -79,7 +79,8 @@ from placement parasitics unless the run says otherwise.
   small views into `views/`. The views in `views/` equal the release
   build's byte for byte, and `signoff` holds them to the build
   (`rebuilt`). How the SoC uses them is in `doc/integration.rst`.
-- **Open**, none of which fails a limit:
+- **Open** in 1.0, none of which fails a limit (the changes for 1.1,
+  below, address all but the macro views):
   - the blend path (`blend.beat_c` to `blend.write_data`) meets setup at
     SS only through the ECO's useful skew, not by a fix at its cause;
   - `scan_en` is held constant in every timed mode, so its own
@@ -126,7 +127,10 @@ the last change is made.
 - `make views-check` also reads each mode's constraints on the hand-off
   netlist, the one way they can be read (`doc/integration.rst`, Views).
 - The ECO lifts the flow's fanout limit, since in run 024 its split of a
-  33-load net cost 18 ps of setup after the route (-9.8 ps at SS).
+  33-load net cost 18 ps of setup after the route (-9.8 ps at SS). The
+  ECO run again with it on run 024's routed database gave setup +13.6 ps
+  at SS and hold +7.6 ps at FF in the flow's extracted view (run 023's
+  ECO: +9.7 and +3.7); `signoff` has not read that database yet.
 
 Still to do for 1.1: a full run with the last change, whose views and
 `signoff` record are committed (`views/` and `runs/signoff.csv` are still
