@@ -275,6 +275,11 @@ In run 023 the flow's routed view and ``signoff`` agreed (setup +9.7 and
 +10.1 ps, hold +3.7 and +3.7 ps), but ``signoff`` has not read this
 database.
 
+``make own-clock-tree`` on the final database after the second ECO passed
+(routed, extracted, nominal): ``clk`` at SS 255.1 to 322.3 ps, skew
+67.2 ps (run 023: 250.4 to 319.9, 69.5); TT max 262.4 ps, skew 59.8; FF
+max 232.5 ps, skew 56.9; limits 350 ps and 80 ps. No other own check ran.
+
 What was not done
 -----------------
 
