@@ -280,14 +280,61 @@ database.
 67.2 ps (run 023: 250.4 to 319.9, 69.5); TT max 262.4 ps, skew 59.8; FF
 max 232.5 ps, skew 56.9; limits 350 ps and 80 ps. No other own check ran.
 
+Sign-off of the second ECO's database and the record
+---------------------------------------------------
+
+``make flow-gds flow-views`` finished the views in the same clone at
+54c88e0 (documents only after b379350, so the content stamps rebuilt only
+the fast corner's model, whose session had been stopped). ``make
+views-check`` then passed: the abstract, the models at SS, TT and FF
+(1,618 arcs each within 1% or 0.5 ps, largest difference 1.27 ps, a
+clock-to-output arc at SS) and, for the first time, all three modes'
+constraints read on the hand-off netlist, ``shift`` included (364 inputs
+and 143 outputs constrained, no unconstrained endpoint).
+
+With the run's views copied into the clone's ``views/``, ``signoff run
+signoff/concealer.toml -j 7 --record`` (11:34 to 12:18, seven cores beside
+the release run's synthesis and placement) ended ``SIGNOFF PASS
+concealer: 29 passed`` and wrote ``runs/signoff.csv``. Worst slack, setup
+and hold (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - +13.6, +22.7
+     - +104.5, +14.5
+     - +152.4, +7.6
+   * - ``capture``
+     - +14.3, +22.7
+     - +104.5, +14.5
+     - +152.4, +7.6
+   * - ``shift``
+     - +6,741.4, +22.7
+     - +7,068.0, +14.5
+     - +7,248.7, +7.6
+
+Total negative slack is 0 in every mode and corner. ``signoff`` agrees
+with the flow's extracted view (+13.6 ps and +7.6 ps). The worst setup
+path in ``shift`` is now ``scan_en`` to an SE pin. Power at TT on the
+``workload`` case is 123.3 mW (cells 45.3, macros 78.0); static drop
+1.93% on VDD and 2.08% on VSS. The record moved from release 1.0's on
+``block_lane_cycles`` (3,551.8 to 3,626.7), ``timed_endpoints``
+(136,677 to 160,239, the SE pins that ``shift`` now times), ``exceptions``
+(10 to 9, the case analysis on ``scan_en`` in ``shift`` gone) and the
+slacks. These views and this record are committed; the release run must
+rebuild the views byte for byte.
+
 What was not done
 -----------------
 
 - The ECO's fanout change has not been through a full run, so setup after
   routing with it is not measured.
-- ``signoff`` and our own checks did not run on this run's database. No
-  record was written and no views were committed from it. The release run
-  needs the views and the record of a build with the ECO's change
-  committed first.
-- ``make ir-peak``, ``make test-xcheck`` and ``make views-check`` were not
-  run on this run's database.
+- The own checks (``make own-checks``) did not run on this run's
+  database, except ``make own-clock-tree`` and ``make views-check``.
+- ``make ir-peak`` and ``make test-xcheck`` were not run on this run's
+  database.

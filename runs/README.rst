@@ -207,10 +207,10 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0 (router); deck, LVS and routing check pass
      - 22,220 cells, 58.0% (own check)
    * - :doc:`024-release-candidate`
-     - ECO on the routed database, twice; ``signoff`` not run (release 1.1 changes)
-     - +13.6 (SS, flow's extracted view, second ECO)
+     - ECO on the routed database, twice; sign-off passes after the second, record written (release 1.1 changes)
+     - +13.6 (SS)
      - 0
-     - +7.6 (FF, flow's view)
+     - +7.6 (FF)
      - 0
      - 0 (router)
      -

@@ -130,13 +130,14 @@ the last change is made.
   33-load net cost 18 ps of setup after the route (-9.8 ps at SS). The
   ECO run again with it on run 024's routed database gave setup +13.6 ps
   at SS and hold +7.6 ps at FF in the flow's extracted view (run 023's
-  ECO: +9.7 and +3.7); `signoff` has not read that database yet.
+  ECO: +9.7 and +3.7). On that database `signoff run --record` ended
+  `SIGNOFF PASS concealer: 29 passed` with the same two figures, and
+  `make views-check` passed in every mode; its views and its record
+  (`runs/signoff.csv`) are committed.
 
-Still to do for 1.1: a full run with the last change, whose views and
-`signoff` record are committed (`views/` and `runs/signoff.csv` are still
-release 1.0's, so `signoff` fails `rebuilt` and `record` on main until
-then), the release run from a fresh clone, `signoff --release`, and the
-hand-off checks on its database. Still open beyond 1.1: the macros have
+Still to do for 1.1: the release run from a fresh clone, which must
+rebuild those views byte for byte, `signoff --release`, and the hand-off
+checks on its database. Still open beyond 1.1: the macros have
 typical views only, so macro timing at SS and FF and macro power are
 estimates.
 
