@@ -221,7 +221,8 @@ Its findings and what was done about each follow.
        flow keeps its 8 ns bound on ``scan_en`` and now checks its hold.
        On run 023's final database these constraints gave ``scan_en`` a
        worst setup slack of +6,724 ps at SS and a worst hold slack of
-       +40.5 ps at FF (``signoff run --only timing``).
+       +40.5 ps at FF (``signoff run --only timing``), and on run 025's,
+       the release 1.1 build, +6,741.4 ps and +38.1 ps (``signoff``).
      - ``signoff`` timing of ``shift`` at SS, TT and FF
    * - 20
      - At the start of shift the gates' enables are unknown, and a gate

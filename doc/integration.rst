@@ -15,12 +15,12 @@ and grid in the plan (Concealer plan).
 
 Figures come from full builds, and each names its run and the check that
 made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 023 built release 1.0 in one ``make signoff``
-from a clean checkout. Its sign-off ended SIGNOFF PASS, with a worst setup
-slack of +10.1 ps at SS and a worst hold slack of +3.7 ps at FF, and every
-own check passed. Its databases and views equal run 022's byte for byte.
-Sections that still quote run 020 or run 019 say so; those figures were
-not measured again on run 023.
+``make own-checks``). Run 025 built release 1.1 from a fresh clone with
+an empty build folder. Its sign-off ended SIGNOFF PASS, with a worst setup
+slack of +13.6 ps at SS and a worst hold slack of +7.6 ps at FF, and every
+own check passed. Its views equal run 024's byte for byte. Release 1.0
+was run 023. Sections that still quote run 023, run 020 or run 019 say
+so; those figures were not measured again on run 025.
 
 Placement
 ---------
@@ -43,7 +43,7 @@ Signal pins are 0.024 x 0.192 um shapes on the die boundary, on M4 on the
 west and east edges and on M5 on the south edge. Positions are pin centres
 in um, from the die's south edge (west, east) or its west edge (south), as
 read from run 020's abstract, whose pins are the same as run 019's. Run
-023's abstract, in ``views/``, is the same file as run 020's. On
+025's abstract, in ``views/``, is the same file as run 020's. On
 the west and east edges each bus runs from its highest bit at the south
 end to bit 0 at the north end. On the south edge bit 0 is at the west
 end.
@@ -199,9 +199,9 @@ OCV derate taken off). For balancing with the neighbouring decoder blocks
 we also give the derated figures, which the SoC's own timing will see with
 the same derate.
 
-The clock insertion figures for balancing are those of run 023 (equal to run 022's):
+The clock insertion figures for balancing are those of run 025:
 
-.. list-table:: Insertion at the flops, run 023, own checks (routed, extracted)
+.. list-table:: Insertion at the flops, run 025, own checks (routed, extracted)
    :header-rows: 1
    :widths: 12 10 10 22 12 20 14
 
@@ -215,48 +215,49 @@ The clock insertion figures for balancing are those of run 023 (equal to run 022
    * - ``clk``
      - SS
      - 21,736
-     - 250.4 / 289.0 / 319.9
-     - 69.5
-     - 335.9, 73.0
-     - 60.2
+     - 255.1 / 290.2 / 322.3
+     - 67.2
+     - 338.4, 70.6
+     - 57.3
    * - ``clk``
      - TT
      - 21,736
-     - 198.1 / 232.0 / 255.9
-     - 57.8
-     - 268.7, 60.7
-     - 43.1
+     - 202.6 / 233.0 / 262.4
+     - 59.8
+     - 275.5, 62.7
+     - 40.8
    * - ``clk``
      - FF
      - 21,736
-     - 171.2 / 202.4 / 223.4
-     - 52.1
-     - 234.6, 54.8
-     - 34.4
+     - 175.6 / 203.3 / 232.5
+     - 56.9
+     - 244.1, 59.7
+     - 32.4
    * - ``axi_clk``
      - SS
      - 58
-     - 298.8 / 307.4 / 324.1
-     - 25.4
-     - 340.3, 26.6
-     - 19.7
+     - 305.1 / 310.6 / 330.9
+     - 25.9
+     - 347.5, 27.2
+     - 19.8
    * - ``axi_clk``
      - TT
      - 58
-     - 229.3 / 237.1 / 254.3
-     - 25.1
-     - 267.1, 26.3
+     - 234.9 / 239.6 / 260.4
+     - 25.5
+     - 273.4, 26.8
      - 13.9
    * - ``axi_clk``
      - FF
      - 58
-     - 191.9 / 199.7 / 216.8
-     - 24.8
-     - 227.6, 26.1
-     - 12.2
+     - 197.3 / 201.7 / 222.4
+     - 25.1
+     - 233.5, 26.3
+     - 12.1
 
-In run 023 the mean of ``axi_clk`` lies +18.4 ps (SS), +5.1 ps (TT) and
--2.6 ps (FF) from that of ``clk`` (own checks, limit 30 ps).
+In run 025 the mean of ``axi_clk`` lies +20.5 ps (SS), +6.6 ps (TT) and
+-1.7 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Release 1.0
+(run 023) had ``clk`` at 250.4 to 319.9 ps with 69.5 ps of skew at SS.
 
 Run 019, an earlier build that also met both limits, is kept for
 comparison:
@@ -419,9 +420,9 @@ arrives nearest the mean as the reference of every port delay. Two
 effects move a port path away from that reference:
 
 - Skew at the port registers. Every register on a port path must lie
-  within 5% of the period (42.1 ps) of the mean. Run 023 measured
-  23.1 ps at SS, 22.8 ps at TT and 22.5 ps at FF (``signoff``, 0 of 711
-  port registers over). Run 020 had failed this limit with 56.8 ps at SS.
+  within 5% of the period (42.1 ps) of the mean. Run 025 measured
+  29.6 ps at SS, 27.1 ps at TT and 26.8 ps at FF (``signoff``, 0 of 711
+  port registers over; run 023: 23.1, 22.8 and 22.5 ps). Run 020 had failed this limit with 56.8 ps at SS.
   The ECO's useful skew now keeps every register on a port path 8 ps
   inside it.
 - Input hold at FF. ``signoff`` times one corner at a time and takes the
@@ -437,59 +438,58 @@ effects move a port path away from that reference:
   it added 28 and again left out a clock gate's enable from
   ``fill_valid``, at +19.5 ps in the flow's view.
 
-The margins left at the ports below are run 023's and run 020's (the
-worst port path of each group in ``func``, setup at SS and hold at FF).
-Run 023's were read from ``signoff``'s timing reports of that mode; run
-020's were measured with its port skew over the limit.
+The margins left at the ports below are run 025's and run 023's (the
+worst port path of each group in ``func``, setup at SS and hold at FF),
+both read from ``signoff``'s timing reports of that mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - ports
+     - run 025 setup at SS (ps)
+     - run 025 hold at FF (ps)
      - run 023 setup at SS (ps)
      - run 023 hold at FF (ps)
-     - run 020 setup at SS (ps)
-     - run 020 hold at FF (ps)
    * - fill inputs
+     - +14.3 (``fill_data``)
+     - +22.6 (``fill_data``)
      - +17.2 (``fill_data``)
      - +12.7 (``fill_data``)
-     - +32.2 (``fill_data``)
-     - +7.0 (``fill_data``)
    * - descriptor and ring inputs
+     - +34.8 (``desc_data``)
+     - +18.3 (``desc_data``)
      - +29.2 (``desc_data``)
      - +14.7 (``nbr_data``)
-     - +34.2 (``desc_last``)
-     - +9.9 (``desc_data``)
    * - ``out_ready``
+     - +95.6
+     - +23.0
      - +106.5
      - +25.3
-     - +83.2
-     - +26.7
    * - stream outputs
+     - +37.2 (``out_valid``)
+     - +40.9 (``out_data``)
      - +52.2 (``out_valid``)
      - +41.9 (``out_data``)
-     - +53.1 (``out_valid``)
-     - +31.4 (``out_data``)
    * - register inputs
+     - +298.6
+     - +24.5
      - +298.2
      - +25.0
-     - +298.2
-     - +25.5
    * - register outputs
+     - +290.7
+     - +53.5
      - +309.6
      - +53.7
-     - +295.2
-     - +53.8
    * - ``scan_in``
+     - +163.4
+     - +26.2
      - +163.6
      - +17.0
-     - +167.9
-     - +9.4
    * - ``scan_out``
+     - +46.4
+     - +58.4
      - +58.6
-     - +60.0
-     - +25.7
      - +60.0
 
 Resets
@@ -521,7 +521,7 @@ so both clocks must run during a reset.
 No order is required. Either reset can be asserted alone, or both
 together, and released in either order. At power-up we assert both with
 both clocks running and release them after at least 8 ``clk`` cycles. On
-run 023's final netlist no control output was unknown in the 64 cycles
+run 025's final netlist no control output was unknown in the 64 cycles
 after such a release (own checks, 768 values). Every stream ready and
 ``out_valid`` are low from the second ``clk`` edge that samples ``rst_n``
 low until the second edge that samples it high, and the ``s_axi_*``
@@ -563,14 +563,16 @@ testable.
   10 ns from the last shift edge to the launch pulse and from the capture
   pulse to the next shift edge. It is timed in the ``shift`` mode as an
   input with the shift ports' 2 ns budget at 10 ns, to the SE pin of every
-  scan flop and clock gate. On run 023's final database that gave a worst
-  setup slack of +6,724 ps at SS and a worst hold slack of +40.5 ps at FF.
+  scan flop and clock gate. On run 025's final database ``signoff`` gave
+  it a worst setup slack of +6,741.4 ps at SS
+  (``engine1.skid.out_data[7]``) and a worst hold slack of +38.1 ps at FF
+  (``matcher1.total[1][1]``).
 
 Scan flops are SDFH cells, which have only an inverted output, so every
 stage inverts. A chain of odd length delivers the complement of what was
 shifted in.
 
-.. list-table:: Chains, run 023, own checks (scan shift simulation)
+.. list-table:: Chains, run 025, own checks (scan shift simulation)
    :header-rows: 1
    :widths: 30 25 45
 
@@ -588,9 +590,9 @@ shifted in.
      - 56
 
 The 21,790 scan flops are every flop but the four of the reset
-synchronizers. The simulation on run 023's final netlist shifted 1,423
+synchronizers. The simulation on run 025's final netlist shifted 1,423
 cycles through every chain with ``clk`` alone, ``axi_clk`` alone and both.
-Runs 019 and 020 had the same chain lengths.
+Runs 019, 020 and 023 had the same chain lengths.
 
 Run 020 is the first build with the gates' SE on ``scan_en``. Its own
 floorplan check found all 1,807 clock gates and clones taking SE from
@@ -604,7 +606,11 @@ and clones on ``scan_en``; the capture check saw SE high at none of 1,856
 gate samples in 64 rounds, and its 29 gates (13 clones) held and loaded
 251 flops as their enables asked. The four-state test-mode check
 (``make test-xcheck``) found none of the 1,784 gates unknown while the
-chains shifted from an unknown state, nor in two capture pulses.
+chains shifted from an unknown state, nor in two capture pulses. In run
+025 the floorplan check found all 1,781 gates and clones on ``scan_en``;
+the capture check saw SE high at none of 1,856 gate samples in 64 rounds,
+with the same 29 gates and 251 flops; and ``make test-xcheck`` found none
+of the 1,781 gates unknown.
 
 The memory BIST runs March C- on all 13 macros at once from a register
 command, in functional mode:
@@ -615,7 +621,7 @@ command, in functional mode:
   core is idle. A descriptor, ring or slice accepted for a block that has
   not started also counts as busy.
 - While BIST runs, ``STATUS.BIST_RUNNING`` is high and every stream ready
-  is low. A run took 2,580 ``clk`` cycles on run 023's final netlist
+  is low. A run took 2,580 ``clk`` cycles on run 025's final netlist
   (own checks).
 - At the end ``STATUS.BIST_DONE`` is set, and ``STATUS.BIST_FAIL``
   (bits 28:16) holds one bit a macro. Both sticky bits are cleared by
@@ -684,7 +690,7 @@ the power at TT from the workload's activity, adds the macro estimates,
 and analyses each net statically with its 486 feed points spread over its
 pads (45 on a whole pad, 18 on a cut one).
 
-.. list-table:: Sign-off power and IR, run 023, signoff (TT, workload)
+.. list-table:: Sign-off power and IR, run 025, signoff (TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -692,7 +698,7 @@ pads (45 on a whole pad, 18 on a cut one).
      - value
      - limit
    * - power
-     - 123.7 mW (macros 78.0 mW)
+     - 123.3 mW (macros 78.0 mW)
      -
    * - drop on VDD
      - 13.5 mV (1.93%)
@@ -702,8 +708,8 @@ pads (45 on a whole pad, 18 on a cut one).
      - 16.8 mV (2.4%)
 
 Both worst points lie at blend accumulator macros on the east side. At
-1.25 times that power the block draws about 221 mA, some 18.4 mA a bump
-on each rail (derived from run 023's 123.7 mW at 0.7 V).
+1.25 times that power the block draws about 220 mA, some 18.3 mA a bump
+on each rail (derived from run 025's 123.3 mW at 0.7 V).
 
 In the SoC the drop of the package and the SoC grid above the bumps adds
 to the block's own, so the 21 mV limit is shared between them. The
@@ -719,14 +725,15 @@ block's own drop at 1.25 times peak power comes from ``make ir-peak``
   statically with each net fed at the same points on its pads as in
   sign-off. Each rail is held to the whole 21 mV.
 
-The block's own drop at 1.25 times peak power is 7.51 mV (1.07%) on VDD
-and 10.20 mV (1.46%) on VSS (run 023, ``make ir-peak``: 71.65 mW from the
-workload, cells 46.65 mW and macros 25.00 mW at their estimate, analysed at
-89.56 mW). Both worst points are on M1 at clock tree buffers,
-``clock_tree_83`` at (60.21, 148.77) um and ``clock_tree_154`` at
-(146.18, 129.60) um. The figure is an estimate, because the macros have no
-power model. Run 020, on another clock tree, gave 11.81 and 11.33 mV; the
-difference was not analysed.
+The block's own drop at 1.25 times peak power is 6.84 mV (0.98%) on VDD
+and 7.13 mV (1.02%) on VSS (run 025, ``make ir-peak``: 71.28 mW from the
+workload, cells 46.28 mW and macros 25.00 mW at their estimate, analysed at
+89.11 mW). Both worst points are on M1 by the east edge, at
+(263.76, 139.59) um on VDD and (263.68, 181.44) um on VSS. The figure is
+an estimate, because the macros have no power model. Run 023's database
+gave 7.44 and 10.20 mV with the same case, worst at two clock tree
+buffers, and run 020, on another clock tree, 11.81 and 11.33 mV; the
+differences were not analysed.
 
 The SoC's drop from its supply to the block's bumps must therefore stay
 within 21 mV less the block's own drop, on each rail.
@@ -799,7 +806,7 @@ block. The top sets no latency for the block's tree, so the insertion is
 not counted twice, and balances the registers that talk to the block
 against the insertion below.
 
-.. list-table:: Clock insertion in run 023's models, rising edge at the pin
+.. list-table:: Clock insertion in run 025's models, rising edge at the pin
    :header-rows: 1
    :widths: 16 12 36 36
 
@@ -809,28 +816,28 @@ against the insertion below.
      - flops, from the Clocks table, min / max (ps)
    * - ``clk``
      - SS
-     - 227.6 / 305.8
-     - 250.4 / 319.9
+     - 232.0 / 308.2
+     - 255.1 / 322.3
    * - ``clk``
      - TT
-     - 182.1 / 246.5
-     - 198.1 / 255.9
+     - 186.6 / 253.0
+     - 202.6 / 262.4
    * - ``clk``
      - FF
-     - 159.1 / 216.8
-     - 171.2 / 223.4
+     - 163.3 / 225.9
+     - 175.6 / 232.5
    * - ``axi_clk``
      - SS
-     - 274.8 / 309.5
-     - 298.8 / 324.1
+     - 281.0 / 316.3
+     - 305.1 / 330.9
    * - ``axi_clk``
      - TT
-     - 213.3 / 244.7
-     - 229.3 / 254.3
+     - 218.8 / 250.7
+     - 234.9 / 260.4
    * - ``axi_clk``
      - FF
-     - 180.5 / 210.0
-     - 191.9 / 216.8
+     - 185.6 / 215.6
+     - 197.3 / 222.4
 
 Both columns are nominal. The model's figures are its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, written with an
@@ -863,17 +870,17 @@ therefore carry:
 - no port budget, and no driver delay on the inputs (outputs are tables in
   the load).
 
-Run 023's views were written by the current script and are committed in
+Run 025's views were written by the current script and are committed in
 ``views/`` (the abstract, the Liberty models and the mode constraints);
-they equal run 022's byte for byte. At SS their ``clk`` to ``out_valid``
-arc is 632.9 ps rising at 1.44 fF, and the ``clk`` pin's longest clock
-tree path is 305.8 ps rising and 326.8 ps falling (the shortest 227.6 and
-243.4 ps). Its abstract's obstruction reaches the north edge at
-y = 186.03 um, and each mode's constraints give every port delay against a
-``-reference_pin``. ``make views-check`` on run 023's database: the abstract passed, and
-each corner's model agreed with the database's own timing at 1,618 arcs
-within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at
-SS).
+they equal run 024's byte for byte. At SS their ``clk`` to ``out_valid``
+arc is 648.8 ps rising at 1.44 fF (run 023: 632.9 ps), and the ``clk``
+pin's longest clock tree path is 308.2 ps rising and 330.2 ps falling
+(the shortest 232.0 and 248.5 ps). Its abstract's obstruction reaches the
+north edge at y = 186.03 um, and each mode's constraints give every port
+delay against a ``-reference_pin``. ``make views-check`` on run 025's
+database: the abstract passed, and each corner's model agreed with the
+database's own timing at 1,618 arcs within 1% or 0.5 ps (largest
+difference 1.27 ps, a clock-to-output arc at SS, as in run 023).
 
 ``make views-check`` also reads each mode's constraints in the way given
 above, on the hand-off netlist with the TT Liberty, one mode a session
@@ -889,8 +896,10 @@ constraints failed. They hold ``scan_en`` at 1, and OpenSTA then takes the
 output of every clock gate as constant, so no clock reaches the registers
 behind the gates, the ``clk`` reference register among them. That left
 31,597 endpoints unconstrained, among them 80 ``out_data`` and 14
-``scan_out`` ports. The same file without that case analysis passed. A
-copy of the ``func`` constraints with ``desc_valid`` misspelt failed on
+``scan_out`` ports. The same file without that case analysis passed, and
+so did all three modes of run 024's and run 025's views, where ``shift``
+times ``scan_en`` as an input: 364 inputs and 143 outputs constrained, no
+endpoint unconstrained. A copy of the ``func`` constraints with ``desc_valid`` misspelt failed on
 two STA-0366 warnings and on ``desc_valid`` without an input delay.
 
 The views of run 019 came from an earlier version of the script and must

@@ -659,7 +659,9 @@ energy on the same 32 blocks at about the same power. The static drop is
 unchanged at 1.93% on VDD and 2.08% on VSS, both at an accumulator. In
 ``make ir-peak`` on the same database the cells draw 46.2 mW in the steady
 part instead of 46.7 mW, and the drop at 1.25 times is 7.44 mV on VDD and
-10.20 mV on VSS, against 7.51 and 10.20 mV.
+10.20 mV on VSS, against 7.51 and 10.20 mV. On run 025's database, the
+release 1.1 build, ``signoff`` gives 123.3 mW with the same drop, and
+``make ir-peak`` 46.28 mW of cells and 6.84 mV on VDD and 7.13 mV on VSS.
 
 Test
 ----

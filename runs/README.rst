@@ -214,10 +214,18 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router)
      -
+   * - :doc:`025-release-run`
+     - sign-off passes; release 1.1 from a fresh clone (flow, then ``make signoff``)
+     - +13.6 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 22,246 cells, 58.0% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 022, whose final database run 023 rebuilt byte for byte, is
-``routed.png``):
+layout of run 025, release 1.1, written by ``make routed-image``'s script
+from its final database, is ``routed.png``):
 
 .. image:: placed.png
