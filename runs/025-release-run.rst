@@ -21,8 +21,8 @@ ones byte for byte. ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7``
 then found every stage up to date by content, copied the GDS into the
 views folder again (the views target's one unconditional step), and ran
 ``signoff run`` in full beside ``make -k own-checks``, from 14:44:18 to
-15:27:41 (43 min 22 s), and returned 0. ``make test-xcheck`` and ``make ir-peak`` ran beside it on the
-same final database. The run is therefore one build in two ``make``
+15:27:41 (43 min 22 s), and returned 0. ``make test-xcheck`` and
+``make ir-peak`` ran beside it on the same final database. The run is therefore one build in two ``make``
 invocations, not one: the split was made so that the record of run 024
 could be committed while this run's flow ran. Nothing was stopped,
 changed or run again.
@@ -87,14 +87,15 @@ tool, from a sampler that read every tool process of the clone every 10 s.
        TT, FF
    * - ``signoff run`` beside ``make -k own-checks``
      - 43 min 20 s
-     - 38.6 GB for the whole machine's tools at most, with the two
-       hand-off checks beside it
+     - 38.6 GB at most for all of the clone's tools together, the two
+       hand-off checks beside it included
      - SIGNOFF PASS; every own check passed
 
 Against run 024
 ---------------
 
-Every stage's log figures equal run 024's (its second ECO). The
+Every stage's log equals run 024's (with its second ECO) once the lines
+of time and memory are set aside. The
 synthesized netlist and the scan, floorplan and grid databases are equal
 byte for byte. This run's placed database equals the three placements of
 the same inputs made for run 024 byte for byte (sha256 94e85bda...), so
@@ -316,7 +317,11 @@ After ``make signoff``, in the same folder at the same commit:
    same 17 figures as run 024's record: ``runs/signoff.csv`` came out
    unchanged.
 2. ``signoff run signoff/concealer.toml -j 12 --release --out
-   build/signoff/release``, from 16:15: it had not ended when this record was first committed.
+   build/signoff/release``, 16:15 to 16:56 (40 min 16 s, a CI rehearsal
+   beside it): ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS
+   concealer: 30 passed; not applicable: frozen, antenna, levels,
+   faults``, with the release bars applied (its report gives ``release:
+   true``, nothing left out).
 
 What was not done
 -----------------

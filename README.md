@@ -74,8 +74,8 @@ from placement parasitics unless the run says otherwise.
   model), and `make views-check` passed (the abstract, the models at SS,
   TT and FF, and the three modes' constraints). On the same build
   `signoff run --record` ended `SIGNOFF PASS concealer: 29 passed` and
-  wrote `runs/signoff.csv` unchanged; `signoff run --release` had not
-  ended when this section was first committed.
+  wrote `runs/signoff.csv` unchanged, and `signoff run --release` against
+  it ended `SIGNOFF PASS concealer: 30 passed`.
 - **Changes from 1.0**, each aimed at one of its open items:
   - `scan_en` is timed: the `shift` mode takes it as an input with the
     shift ports' 2 ns budget at 10 ns, to the SE pin of every scan flop
@@ -205,7 +205,8 @@ The project needs these tools on the machine, and installs none of them:
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks) run side by side. A clean-clone run
-of `.ci/run` with an empty HOME on seven cores took 24 min 5 s at 0eb7445
-(the flow inputs of this tree), while run 025's flow shared the machine.
+of `.ci/run` with an empty HOME on seven cores took 22 min 54 s at 7ef2287
+(this tree's code and flow), while a 12-thread `signoff` run shared the
+machine.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
