@@ -19,6 +19,7 @@
     "rtl/out_stage.sv",
     "rtl/read_scheduler.sv",
     "rtl/reciprocal.sv",
+    "rtl/release_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/select_weights.sv",
     "rtl/sram_acc.sv",

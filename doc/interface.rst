@@ -555,6 +555,12 @@ write is a whole word.
      - R
      - LANES
      - ``[4:0]`` lanes per interpolation engine
+   * - 0x018
+     - ``ID``
+     - R
+     - 0xC0CE0102
+     - ``[31:16]`` block code 0xC0CE, ``[15:8]`` major release, ``[7:0]``
+       minor release. Writes are ignored.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -597,6 +603,20 @@ clear of the same bit in one cycle leave the bit set.
 A write and a read of one register presented in the same ``axi_clk``
 cycle are both accepted, and the read returns the value from before the
 write.
+
+Identification
+^^^^^^^^^^^^^^
+
+``ID`` tells software which block it drives and in which release. The
+block code 0xC0CE stands in ``[31:16]`` in every release. The release field
+holds the major release in ``[15:8]`` and the minor release in ``[7:0]``,
+and release 1.2 reads 0x0102. A driver reads ``ID`` first and selects its
+handling of the block by the release field. The value is fixed in the
+design. Neither reset changes it, and writes to it are ignored.
+
+Each bit of the release field is driven by a tie cell, and a tie cell of
+the other value stands beside it. A later release can therefore change the
+field with the metal and via layers alone.
 
 Memory BIST
 ^^^^^^^^^^^

@@ -35,12 +35,23 @@ CHROMA_Y = 12
 SLICE_BEATS = 128
 OUT_BEATS = 49
 
+# IDENTIFICATION REGISTER
+ID_ADDRESS = 0x018
+ID_BLOCK_CODE = 0xC0CE
+ID_RELEASE = (1, 2)              # major, minor
+ID_VALUE = (ID_BLOCK_CODE << 16) | (ID_RELEASE[0] << 8) | ID_RELEASE[1]
+
 SIDES = ("top", "left", "right", "bottom")
 
 
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def id_fields(word):
+    """Block code, major and minor release of an ID register value."""
+    return (word >> 16) & 0xFFFF, (word >> 8) & 0xFF, word & 0xFF
 
 
 def pack_samples(samples):

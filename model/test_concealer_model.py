@@ -1,4 +1,5 @@
 import filecmp
+import re
 import sys
 import tempfile
 import unittest
@@ -195,6 +196,25 @@ class Encodings(unittest.TestCase):
         self.assertEqual(cm.signed(word >> 28, 11), 83)
         self.assertEqual((word >> 39) & 1, 0)
         self.assertEqual((word >> 62) & 0xFFFF, 0xBEEF)
+
+
+class Registers(unittest.TestCase):
+
+    def test_id_value(self):
+        self.assertEqual(cm.ID_VALUE, 0xC0CE0102)
+        self.assertEqual(cm.id_fields(cm.ID_VALUE), (0xC0CE, 1, 2))
+        self.assertEqual(cm.ID_ADDRESS, 0x018)
+
+    def test_interface_lists_id(self):
+        text = (gen_cases.ROOT / "doc" / "interface.rst").read_text()
+        rows = re.findall(r"^   \* - (0x[0-9A-F]{3})\n     - ``(\w+)``\n     - (.+)\n     - (.+)\n", text, re.M)
+        table = {name: (int(address, 16), access, reset) for address, name, access, reset in rows}
+        self.assertIn("ID", table)
+        address, access, reset = table["ID"]
+        self.assertEqual(address, cm.ID_ADDRESS)
+        self.assertEqual(access, "R")
+        self.assertEqual(int(reset, 16), cm.ID_VALUE)
+        self.assertNotIn(cm.ID_ADDRESS, [other for name, (other, _, _) in table.items() if name != "ID"])
 
 
 class Streams(unittest.TestCase):

@@ -51,8 +51,18 @@ module axi_regs #(
   localparam logic [9:0] BLOCK_COUNT_WORD = 10'h003;
   localparam logic [9:0] BUSY_CYCLES_WORD = 10'h004;
   localparam logic [9:0] LANES_WORD = 10'h005;
+  localparam logic [9:0] ID_WORD = 10'h006;
 
   localparam logic [15:0] BIAS_RESET = 16'h0010;
+  localparam logic [15:0] BLOCK_CODE = 16'hC0CE;
+  localparam logic [15:0] RELEASE = 16'h0102;  // major, minor
+
+  // RELEASE FIELD
+  logic [15:0] release_id;
+
+  for (genvar i = 0; i < 16; i++) begin : release_field
+    release_bit #(.VALUE(RELEASE[i])) tie (.value(release_id[i]));
+  end
 
   // WRITE CHANNEL
   // Ready is raised one cycle after both valids are seen. The address and the
@@ -125,6 +135,7 @@ module axi_regs #(
       BLOCK_COUNT_WORD: read_value = block_count;
       BUSY_CYCLES_WORD: read_value = busy_cycles;
       LANES_WORD:       read_value = 32'(LANES);
+      ID_WORD:          read_value = {BLOCK_CODE, release_id};
       default:          read_value = 32'd0;
     endcase
   end

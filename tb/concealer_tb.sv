@@ -18,6 +18,8 @@ module concealer_tb;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h00C;
   localparam logic [11:0] ADDR_BUSY_CYCLES = 12'h010;
   localparam logic [11:0] ADDR_LANES = 12'h014;
+  localparam logic [11:0] ADDR_ID = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'hC0CE_0102;   // block code, release 1.2
 
   // STATUS BITS
   localparam int BUSY = 0;
@@ -402,6 +404,28 @@ module concealer_tb;
       axi_quiet = 1'b0;
   end
 
+  // AXI TRANSFER EDGES
+  // Counted on axi_clk, so that tests can tell on which edge an access was taken.
+  longint axi_cycle = 0;
+  longint axi_release_edge = -1;           // first edge that sampled axi_rst_n high after a reset
+  longint read_edge = -1;                  // last read address transfer
+  longint write_edge = -1;                 // last write with address and data on one edge
+  bit read_in_core_reset = 1'b0;           // rst_n was low at that read transfer
+  bit axi_rst_n_before = 1'b0;
+
+  always @(posedge axi_clk) begin
+    axi_cycle++;
+    if (axi_rst_n && !axi_rst_n_before)
+      axi_release_edge = axi_cycle;
+    axi_rst_n_before = axi_rst_n;
+    if (s_axi_arvalid && s_axi_arready) begin
+      read_edge = axi_cycle;
+      read_in_core_reset = !rst_n;
+    end
+    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+      write_edge = axi_cycle;
+  end
+
   // Any stream ready seen since the flag was last cleared, for the BIST checks.
   bit ready_seen = 1'b0;
 
@@ -508,15 +532,19 @@ module concealer_tb;
     done = 1'b1;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+  // With at_once set, arvalid rises in the calling time step, which must be a falling edge of clk.
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit done,
+                          input bit at_once = 1'b0);
     bit accepted;
     bit response;
     logic [1:0] code;
     int waited = 0;
     done = 1'b0;
     data = 'x;
-    @(posedge axi_clk);
-    @(negedge clk);
+    if (!at_once) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+    end
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     do begin
@@ -590,6 +618,26 @@ module concealer_tb;
 
   task automatic status_read(output logic [31:0] status);
     reg_read(ADDR_STATUS, status);
+  endtask
+
+  // Read ID with arvalid raised on the falling edge of clk that releases axi_rst_n. The first axi_clk edge
+  // after the release sees the request and the ports stay quiet on it and on the next, so the read must be
+  // taken on the third.
+  task automatic id_at_release(input string what);
+    logic [31:0] data;
+    bit done;
+    if (!axi_rst_n || axi_rst_n_before)
+      stop($sformatf("%s: the ID read is not issued as axi_rst_n rises", what));
+    axi_read(ADDR_ID, data, done, 1'b1);
+    if (!done)
+      stop($sformatf("%s: the ID read issued as axi_rst_n rises did not complete", what));
+    if (data !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h right after axi_rst_n, expected %h", what, data, ID_VALUE));
+    if (read_edge != axi_release_edge + 2)
+      fail($sformatf("%s: the ID read issued as axi_rst_n rises was taken on axi_clk edge %0d after the release, expected 3",
+                     what, read_edge - axi_release_edge + 1));
+    $display("%s: ID read issued as axi_rst_n rises, taken on axi_clk edge %0d after the release", what,
+             read_edge - axi_release_edge + 1);
   endtask
 
   // SEGMENTS
@@ -871,6 +919,18 @@ module concealer_tb;
     expect_idle("weights", seg_out_end[segments - 1] / BLOCK_BEATS);
   endtask
 
+  // Read ID while rst_n is low. The read is taken within two axi_clk cycles of the fall, inside the shortest
+  // core reset.
+  task automatic id_in_core_reset(input string what);
+    logic [31:0] data;
+    wait (!rst_n);
+    reg_read(ADDR_ID, data);
+    if (!read_in_core_reset)
+      fail($sformatf("%s: the ID read was taken after rst_n rose", what));
+    if (data !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h during the core reset, expected %h", what, data, ID_VALUE));
+  endtask
+
   task automatic test_core_reset();
     string places [5] = '{"mid-descriptor", "mid-ring", "mid-slice", "mid-output", "output held by out_ready"};
     int held_cycles;
@@ -896,8 +956,12 @@ module concealer_tb;
       $display("core reset %s at cycle %0d: descriptor %0d, ring %0d, fill %0d, output %0d beats into the segment",
                places[segment], cycle, desc_pos - seg_desc_start[segment], ring_pos - seg_ring_start[segment],
                fill_pos - seg_fill_start[segment], out_pos - seg_out_start[segment]);
-      core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment, 1'b1, 1'b1, segment == 1 ? 2 : 0);
+      fork
+        core_reset(segment + 1, RESET_CLK_CYCLES + 3 * segment, 1'b1, 1'b1, segment == 1 ? 2 : 0);
+        id_in_core_reset($sformatf("core_reset: reset %s", places[segment]));
+      join
       reg_expect(ADDR_BIAS, 32'h21, $sformatf("core_reset: BIAS kept through a reset %s", places[segment]));
+      reg_expect(ADDR_ID, ID_VALUE, $sformatf("core_reset: ID after a reset %s", places[segment]));
     end
     wait_output(5);
     expect_idle("core_reset");
@@ -917,7 +981,7 @@ module concealer_tb;
     open_segment(0);
     wait_until("reg_reset: first output beat", 30000, out_pos, 1);
 
-    // Reset in the write response phase, then a read in the first cycle after it
+    // Reset in the write response phase, then reads from the first cycle after it
     write_taken = 1'b0;
     response_delay = 10;
     fork
@@ -928,6 +992,7 @@ module concealer_tb;
       end
     join
     response_delay = 0;
+    id_at_release("reg_reset");
     @(posedge axi_clk);
     reg_expect(ADDR_BIAS, 32'h10, "reg_reset: BIAS after a reset in mid write");
     reg_expect(ADDR_CONTROL, 32'h0, "reg_reset: CONTROL after reset");
@@ -950,6 +1015,7 @@ module concealer_tb;
     @(posedge axi_clk);
     reg_write(ADDR_BIAS, 32'h10);
     reg_expect(ADDR_BIAS, 32'h10, "reg_reset: BIAS written after a reset in mid read");
+    reg_expect(ADDR_ID, ID_VALUE, "reg_reset: ID after a reset in mid read");
     wait_output(1);
     expect_idle("reg_reset");
   endtask
@@ -976,6 +1042,7 @@ module concealer_tb;
       core_reset(1, RESET_CLK_CYCLES, 1'b0);
       axi_reset(RESET_AXI_CYCLES);
     join
+    id_at_release("both_resets");
     @(posedge axi_clk);
     reg_expect(ADDR_STATUS, 32'h0, "both_resets: STATUS", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
     reg_expect(ADDR_BLOCK_COUNT, 32'h0, "both_resets: BLOCK_COUNT");
@@ -1018,6 +1085,8 @@ module concealer_tb;
                      (32'h1 << BIST_REFUSED));
           repeat (100) @(posedge clk);
         end
+        reg_expect(ADDR_ID, ID_VALUE, $sformatf("toggle_resets: ID after a %s reset alone at clk phase %0d",
+                   kind == 0 ? "core" : "register", phase));
       end
     end
     reg_expect(ADDR_BIAS, 32'h10, "toggle_resets: BIAS after the register resets");
@@ -1036,9 +1105,12 @@ module concealer_tb;
     logic [31:0] old_bias;
     logic [31:0] status;
     logic [31:0] busy_cycles;
-    logic [11:0] unmapped [5] = '{12'h018, 12'h01C, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] id_read;
+    logic [11:0] unmapped [12] = '{12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC,
+                                   12'h038, 12'h058, 12'h098, 12'h118, 12'h218, 12'h418, 12'h818};
     bit write_done;
     bit read_done;
+    longint edge_before;
     longint traffic_start;
     load_case("registers");
     initial_reset();
@@ -1053,6 +1125,7 @@ module concealer_tb;
     reg_read(ADDR_LANES, lanes);
     if (lanes[4:0] < 7 || lanes[4:0] > 12 || lanes[31:5] !== '0)
       fail($sformatf("registers: LANES reads %h", lanes));
+    reg_expect(ADDR_ID, ID_VALUE, "registers: ID");
 
     // BIAS, its minimum and the ignored strobes
     reg_write(ADDR_BIAS, 32'h1234);
@@ -1066,7 +1139,19 @@ module concealer_tb;
     reg_write(ADDR_BIAS, 32'h2222, 4'b0001);
     reg_expect(ADDR_BIAS, 32'h2222, "registers: BIAS written with one strobe");
 
+    // ID after a write of its complement, and every other register unchanged
+    // Bit 0 of the complement is set, so a write that reached CONTROL would start BIST.
+    reg_write(ADDR_ID, ~ID_VALUE);
+    reg_expect(ADDR_ID, ID_VALUE, "registers: ID after a write");
+    reg_expect(ADDR_CONTROL, 32'h0, "registers: CONTROL after a write to ID");
+    reg_expect(ADDR_BIAS, 32'h2222, "registers: BIAS after a write to ID");
+    reg_expect(ADDR_STATUS, 32'h0, "registers: STATUS after a write to ID", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
+    reg_expect(ADDR_BLOCK_COUNT, 32'h0, "registers: BLOCK_COUNT after a write to ID");
+    reg_expect(ADDR_BUSY_CYCLES, 32'h0, "registers: BUSY_CYCLES after a write to ID");
+    reg_expect(ADDR_LANES, lanes, "registers: LANES after a write to ID");
+
     // Read-only registers and unmapped addresses
+    // The last seven unmapped addresses are ID's address with one more address bit set.
     reg_write(ADDR_BLOCK_COUNT, 32'hFFFF_FFFF);
     reg_write(ADDR_BUSY_CYCLES, 32'hFFFF_FFFF);
     reg_write(ADDR_LANES, 32'hFFFF_FFFF);
@@ -1082,6 +1167,7 @@ module concealer_tb;
       reg_expect(unmapped[index], 32'h0, "registers: unmapped address");
     end
     reg_expect(ADDR_BIAS, 32'h2222, "registers: BIAS after unmapped writes");
+    reg_expect(ADDR_ID, ID_VALUE, "registers: ID after unmapped writes");
 
     // A write and a read of BIAS in the same cycle
     fork
@@ -1093,6 +1179,28 @@ module concealer_tb;
     else if (old_bias !== 32'h2222)
       fail($sformatf("registers: a read in the write's cycle returned %h, expected the old 2222", old_bias));
     reg_expect(ADDR_BIAS, 32'h0BAD, "registers: BIAS after the same-cycle write");
+
+    // A write and a read of ID taken on one edge
+    // The write channel raises its readies one cycle after both valids, so the read is raised a cycle later.
+    edge_before = axi_cycle;
+    fork
+      axi_write(ADDR_ID, ~ID_VALUE, write_done);
+      begin
+        @(posedge axi_clk);
+        axi_read(ADDR_ID, id_read, read_done);
+      end
+    join
+    if (!write_done || !read_done) begin
+      fail("registers: a write and a read of ID in one cycle did not both complete");
+    end else begin
+      if (write_edge <= edge_before || write_edge != read_edge)
+        fail($sformatf("registers: the write of ID was taken on axi_clk edge %0d and the read on %0d, expected one edge",
+                       write_edge - edge_before, read_edge - edge_before));
+      if (id_read !== ID_VALUE)
+        fail($sformatf("registers: a read of ID beside a write returned %h, expected %h", id_read, ID_VALUE));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "registers: ID after the same-cycle write");
+    reg_expect(ADDR_BIAS, 32'h0BAD, "registers: BIAS after the same-cycle write of ID");
     reg_write(ADDR_BIAS, 32'h10);
 
     // Traffic with a wrong ring header and a malformed descriptor
@@ -1109,6 +1217,12 @@ module concealer_tb;
     reg_read(ADDR_BUSY_CYCLES, busy_cycles);
     if (busy_cycles < 300 || longint'(busy_cycles) > cycle - traffic_start)
       fail($sformatf("registers: BUSY_CYCLES %0d for traffic of %0d cycles", busy_cycles, cycle - traffic_start));
+
+    // A write to ID with bits 5:4 set leaves DESC_ERROR and RING_ERROR
+    reg_write(ADDR_ID, ~ID_VALUE);
+    reg_expect(ADDR_STATUS, 32'h30, "registers: STATUS after a write to ID", 32'h7F);
+    reg_expect(ADDR_BLOCK_COUNT, 32'd3, "registers: BLOCK_COUNT after a write to ID");
+    reg_expect(ADDR_ID, ID_VALUE, "registers: ID after the traffic");
 
     // Write one to clear
     reg_write(ADDR_STATUS, 32'h0);
