@@ -9,15 +9,16 @@ FLOW_SETTINGS ?= flow/settings.tcl
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs synthesis in a work folder under the build folder given.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	PROJECT_DIR=$(PROJECT_DIR) \
-	WORK_HOME=$(PROJECT_DIR)/build/flow/orfs \
+	WORK_HOME=$(PROJECT_DIR)/$(1)/orfs \
 	LANES=$(LANES) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
-ORFS_RESULTS = build/flow/orfs/results/asap7/concealer/lanes$(LANES)
-ORFS_REPORTS = build/flow/orfs/reports/asap7/concealer/lanes$(LANES)
+orfs_results = $(1)/orfs/results/asap7/concealer/lanes$(LANES)
+orfs_reports = $(1)/orfs/reports/asap7/concealer/lanes$(LANES)
 
 # Placement effort: full, or quick for CI (flow/tcl/5_place.tcl).
 PLACE_EFFORT ?= full
@@ -34,6 +35,32 @@ endef
 .PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-gds flow-views \
 	flow-timing flow-check flow-early flow-ci flow-cells flow-image power-sources power-sources-check
 
+# RTL
+# The layout is release 1.1's, built from that commit's RTL as git keeps it,
+# and release 1.2 is a functional ECO on it (flow/eco.mk). FLOW_RTL =
+# worktree takes rtl/ as checked out instead, for the CI's quick placement,
+# which must not need the repository's history. A shallow clone lacks the
+# release commit and stops here.
+FLOW_RTL ?= release
+BASE_COMMIT = 0eb74458f50920e5528deb8ee4e443b0787c2e8e
+ifeq ($(FLOW_RTL),release)
+FLOW_RTL_ID := $(shell git rev-parse --verify --quiet $(BASE_COMMIT):rtl)
+FLOW_RTL_DIR = $(FLOW_BUILD)/rtl
+FLOW_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(FLOW_RTL_DIR)/,$(shell git ls-tree --name-only $(BASE_COMMIT):rtl))
+define flow_rtl_sources
+	@test -n "$(FLOW_RTL_ID)" || { echo "flow: release 1.1 ($(BASE_COMMIT)) is not in this clone's history"; exit 1; }
+	rm -rf $(FLOW_RTL_DIR)
+	mkdir -p $(FLOW_RTL_DIR)
+	git archive $(BASE_COMMIT) rtl | tar -x --strip-components=1 -C $(FLOW_RTL_DIR)
+endef
+else ifeq ($(FLOW_RTL),worktree)
+FLOW_RTL_ID := worktree $(shell cat $(sort $(wildcard rtl/*.sv)) | sha256sum)
+FLOW_RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+flow_rtl_sources =
+else
+$(error FLOW_RTL is release or worktree, not $(FLOW_RTL))
+endif
+
 # CONTENT STAMPS
 # A checkout is laid anew each time, so file dates say nothing. Each stage
 # depends on a stamp that holds the hash of its inputs and is rewritten only
@@ -44,13 +71,13 @@ FUNC_SDC = flow/concealer.sdc flow/concealer_func.sdc
 FLOW_SDC = flow/concealer.sdc flow/concealer_flow.sdc
 
 define stamp_rule
-$(FLOW_STAMPS)/$(1).sha: FORCE
+$(or $(4),$(FLOW_STAMPS))/$(1).sha: FORCE
 	@mkdir -p $$(@D)
 	@{ echo "LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE)$(3)"; sha256sum $(sort $(2)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
-$(eval $(call stamp_rule,01_synth,$(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl $(FUNC_SDC)))
+$(eval $(call stamp_rule,01_synth,flow/config.mk flow/synth.tcl $(FUNC_SDC), RTL=$(FLOW_RTL_ID)))
 $(eval $(call stamp_rule,02_scan,flow/tcl/libraries.tcl flow/tcl/2_scan.tcl))
 $(eval $(call stamp_rule,03_floorplan,$(COMMON_TCL) flow/tcl/3_floorplan.tcl flow/settings.tcl $(FUNC_SDC)))
 $(eval $(call stamp_rule,04_grid,$(COMMON_TCL) flow/tcl/4_grid.tcl))
@@ -71,10 +98,11 @@ FORCE:
 # ORFS follows dates too, so its synthesis results are cleared first.
 $(FLOW_BUILD)/01_synth.v: $(FLOW_STAMPS)/01_synth.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(ORFS) clean_synth
-	$(ORFS) synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/01_synth_stat.txt
+	$(call flow_rtl_sources)
+	$(call orfs,$(FLOW_BUILD)) clean_synth
+	$(call orfs,$(FLOW_BUILD)) synth VERILOG_FILES="$(FLOW_RTL_FILES)"
+	cp $(call orfs_results,$(FLOW_BUILD))/1_2_yosys.v $@
+	cp $(call orfs_reports,$(FLOW_BUILD))/synth_stat.txt $(FLOW_BUILD)/01_synth_stat.txt
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(FLOW_BUILD)/01_synth_stat.txt | sed 's/^/synthesis: LANES=$(LANES) /'
 
 # OWN STAGES
@@ -111,29 +139,33 @@ $(FLOW_BUILD)/09_final.odb: $(FLOW_BUILD)/08_eco.odb $(FLOW_STAMPS)/09_final.sha
 # GDS
 # KLayout reads the DEF with the technology file that ORFS generates from the
 # LEFs, and merges the cells' GDS. The SRAM macros have no GDS in the kit.
-KLAYOUT_LYT = $(FLOW_BUILD)/klayout/klayout.lyt
 STREAM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(FLOW_BUILD)/concealer.gds: $(FLOW_BUILD)/09_final.odb $(FLOW_STAMPS)/gds.sha
-	@mkdir -p $(FLOW_BUILD)/klayout $(FLOW_LOGS)
-	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout/klayout_tech.lef
+# The GDS of the final database in folder $(1).
+define write_gds
+	@mkdir -p $(1)/klayout $(1)/logs
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(1)/klayout/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $(KLAYOUT_LYT) \
-		--lef-files $(FLOW_BUILD)/klayout/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
-		--reference-dir $(FLOW_BUILD) \
+		--output $(1)/klayout/klayout.lyt \
+		--lef-files $(1)/klayout/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(1) \
 		--map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
 	set -o pipefail; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=concealer \
-		-rd in_def=$(FLOW_BUILD)/09_final.def \
+		-rd in_def=$(1)/09_final.def \
 		-rd in_files="$(STREAM_GDS)" \
 		-rd seal_file="" \
-		-rd out_file=$(FLOW_BUILD)/concealer.tmp.gds \
-		-rd tech_file=$(KLAYOUT_LYT) \
+		-rd out_file=$(1)/concealer.tmp.gds \
+		-rd tech_file=$(1)/klayout/klayout.lyt \
 		-rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
-	mv $(FLOW_BUILD)/concealer.tmp.gds $@
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+	mv $(1)/concealer.tmp.gds $(1)/concealer.gds
+endef
+
+$(FLOW_BUILD)/concealer.gds: $(FLOW_BUILD)/09_final.odb $(FLOW_STAMPS)/gds.sha
+	$(call write_gds,$(FLOW_BUILD))
 
 flow-synth: $(FLOW_BUILD)/01_synth.v
 flow-scan: $(FLOW_BUILD)/02_scan.odb

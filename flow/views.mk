@@ -1,4 +1,4 @@
-VIEWS_BUILD = $(FLOW_BUILD)/views
+VIEWS_BUILD = $(ECO_BUILD)/views
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/concealer_$(corner).lib)
 COMMITTED_VIEWS = concealer.lef $(foreach corner,$(VIEW_CORNERS),concealer_$(corner).lib) \
 	$(foreach mode,func capture shift,concealer_$(mode).sdc)
@@ -22,7 +22,7 @@ views-check-abstract: $(VIEWS_BUILD)/concealer_TT.lib
 views-check-models: $(VIEW_LIBS)
 	@mkdir -p $(FLOW_LOGS)
 	status=0; for corner in $(VIEW_CORNERS); do \
-		set -o pipefail; CHECK_DB=$(FLOW_BUILD)/09_final.odb VIEWS=$(VIEWS_BUILD) VIEW_CORNER=$$corner \
+		set -o pipefail; CHECK_DB=$(ECO_BUILD)/09_final.odb VIEWS=$(VIEWS_BUILD) VIEW_CORNER=$$corner \
 			$(OPENROAD) scripts/check_timing_model.tcl 2>&1 | tee $(FLOW_LOGS)/check_timing_model_$$corner.log || status=1; \
 	done; exit $$status
 

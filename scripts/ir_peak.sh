@@ -20,6 +20,13 @@ spef=${IR_SPEF:-}
 [ -z "$spef" ] || [ -f "$spef" ] || fail "no parasitics file $spef"
 activity=${IR_ACTIVITY:-}
 [ -z "$activity" ] || [ -f "$activity" ] || fail "no activity file $activity"
+
+# Other values are refused, because the power step reads anything but 1 as
+# the estimate alone and would give the smaller figure without a word.
+case ${IR_MACRO_LIBERTY:-} in
+    "" | 0 | 1) ;;
+    *) fail "IR_MACRO_LIBERTY is '$IR_MACRO_LIBERTY', not 0 or 1" ;;
+esac
 find_liberty
 mkdir -p "$work" "$(dirname "$images")"
 db=$(realpath "$db")
