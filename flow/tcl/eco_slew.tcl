@@ -53,7 +53,7 @@ lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -net $branch -buffer_cell $slew_master \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew -net_name eco_slew
+    -buffer_name eco12_slew -net_name eco12_slew
 set load [get_pins $slew_load]
 set buffer_out [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
 set buffer [get_cells -of_objects $buffer_out]
