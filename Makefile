@@ -60,6 +60,14 @@ routed-image: $(FINAL_DB)
 	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(ECO_BUILD)/routed_full.png $(ECO_OPENROAD) scripts/save_layout_image.tcl
 	convert $(ECO_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
+# The read cone that release 1.2's ECO added, its cells highlighted (the
+# tie cells in a colour of their own). Highlighting needs the GUI, offscreen.
+.PHONY: eco-image
+eco-image: $(FINAL_DB)
+	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(ECO_BUILD)/eco_area_full.png \
+		openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) scripts/save_eco_image.tcl
+	convert $(ECO_BUILD)/eco_area_full.png -resize 900x900 -colors 64 runs/eco_area.png
+
 # SIGN-OFF
 # Once the GDS and the hand-off views are built, the own checks (FLOW_THREADS
 # threads) and `signoff run` (SIGNOFF_THREADS threads) go side by side. Both

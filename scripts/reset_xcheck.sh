@@ -26,8 +26,8 @@ icarus_build reset_xcheck_tb scripts/reset_xcheck.sv
 echo "reset: built in $((SECONDS - started)) s"
 started=$SECONDS
 timeout 1800 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1 || fail "simulation, see $work/sim.log"
-grep -E "ERROR|released|unknown|RESET" "$work/sim.log" | head -30 || true
+grep -E "ERROR|released|unknown|^ID|checks|RESET" "$work/sim.log" | head -30 || true
 echo "reset: simulated in $((SECONDS - started)) s"
-grep -q -E "ERROR|FAIL" "$work/sim.log" && fail "unknown control outputs, see $work/sim.log"
+grep -q -E "ERROR|FAIL" "$work/sim.log" && fail "unknown control outputs or a wrong ID read, see $work/sim.log"
 [ "$(grep -c '^RESET XCHECK PASS$' "$work/sim.log")" -eq 1 ] || fail "no pass line in $work/sim.log"
 echo "RESET XCHECK PASS"
