@@ -10,13 +10,13 @@ foreach name {VDD VSS} {
 }
 
 # AREA
-# The box around the new cells of the read cone, with 10 um round it. The
-# slew repair's buffer stands apart and is left out.
+# The box around the gates and tie cells of the read cone, with 10 um
+# round it. The slew repair's buffer and the delay buffers at its macro
+# stand apart and are left out.
 set boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {([string match "eco12_*" $name] && ![string match "eco12_slew*" $name])
-            || [string match "registers.release_field*" $name]} {
+    if {[string match {eco12_[0-9]*} $name] || [string match "registers.release_field*" $name]} {
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

@@ -95,7 +95,9 @@ global_route -start_incremental
 
 # LEAVES
 # A port's cone starts behind its input and hold buffers, as the old one did,
-# so that no port meets logic unbuffered.
+# so that no port meets logic unbuffered. So does a register's where repair
+# buffered its output: in a trial the cone on the reset synchronizer's own
+# output (one BUFx2 load before) made s_axi_arready 90 ps later at SS.
 proc logic_net {net} {
     while {1} {
         set loads {}
@@ -131,6 +133,8 @@ foreach leaf $cone_leaves {
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block eco12_net_$bit]
             [$inst findITerm $pin] connect $net
+        } else {
+            set net [logic_net $net]
         }
     }
     dict set nets $bit $net
@@ -398,6 +402,9 @@ set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old $name]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
         continue
     }
     lassign [dict get $old $name] master x y
