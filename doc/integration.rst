@@ -18,8 +18,11 @@ made it (``signoff`` for the sign-off command, own checks for
 ``make own-checks``). Run 025 built release 1.1 from a fresh clone with
 an empty build folder. Its sign-off ended SIGNOFF PASS, with a worst setup
 slack of +13.6 ps at SS and a worst hold slack of +7.6 ps at FF, and every
-own check passed. Its views equal run 024's byte for byte. Release 1.0
-was run 023. Sections that still quote run 023, run 020 or run 019 say
+own check passed. Its views equal run 024's byte for byte. Release 1.2
+adds the identification register (Identification, below) by a functional
+ECO on that layout. Its candidate, run 027, gave the same setup and hold
+slack in every mode and corner but for a fraction of a picosecond, and
+changed the views where Views says. Release 1.0 was run 023. Sections that still quote run 023, run 020 or run 019 say
 so; those figures were not measured again on run 025.
 
 Placement
@@ -543,6 +546,23 @@ After a core reset the SoC restarts its streams:
   trailer, and can find its place again by the block position in the next
   trailer.
 
+Identification
+--------------
+
+From release 1.2 the register file has ``ID`` at 0x018 (interface note,
+Identification). It reads 0xC0CE0102 in release 1.2: the block code 0xC0CE
+and the release 1.2. A driver reads it first and selects its handling by
+the release field, since releases 1.0 and 1.1 have the same register map
+and reset values and read 0 at 0x018.
+
+Each bit of the release field ``[15:0]`` is driven by a tie cell of its own
+value, and a tie cell of the other value stands unused beside it, both
+``dont_touch``: ``registers.release_field[N].tie.tie_high`` (TIEHIx1) and
+``registers.release_field[N].tie.tie_low`` (TIELOx1) for bit N. A later
+release changes a bit by moving the bit's net from the output pin of one
+cell (H) to that of the other (L), or back, in the metal and via layers
+alone. The block code is plain logic.
+
 Test
 ----
 
@@ -686,9 +706,12 @@ at 1.25 times peak power. Peak power is the sustained workload of the
 testbench (back-to-back lost pictures, eight candidates a block, random
 vector phases). Static drop is linear in current, so sign-off judges the
 block at the workload's power against 2.4% (16.8 mV). ``signoff`` computes
-the power at TT from the workload's activity, adds the macro estimates,
-and analyses each net statically with its 486 feed points spread over its
-pads (45 on a whole pad, 18 on a cut one).
+the power at TT from the workload's activity and counts each macro at its
+Liberty power plus the specification's estimate (2.5 mW for each 256x64
+bank, 1.0 mW for each other macro). The 78.0 mW of macros in run 025's
+123.3 mW are 52.9 mW from the Liberty views and 25.0 mW of estimates. Each
+net is analysed statically with its 486 feed points spread over its pads
+(45 on a whole pad, 18 on a cut one).
 
 .. list-table:: Sign-off power and IR, run 025, signoff (TT, workload)
    :header-rows: 1
@@ -720,29 +743,78 @@ block's own drop at 1.25 times peak power comes from ``make ir-peak``
   activity. The counts of its first four blocks are taken off, so that
   reset and the first window fill do not dilute the peak.
 - Each standard cell's power comes from that activity at TT. Each macro
-  draws the specification's estimate in place of its Liberty power.
+  draws its Liberty power plus the specification's estimate, as in
+  sign-off. With ``IR_MACRO_LIBERTY=0`` it draws the estimate alone.
 - Every instance's power is scaled by 1.25, and the grid is analysed
   statically with each net fed at the same points on its pads as in
   sign-off. Each rail is held to the whole 21 mV.
 
-The block's own drop at 1.25 times peak power is 6.84 mV (0.98%) on VDD
-and 7.13 mV (1.02%) on VSS (run 025, ``make ir-peak``: 71.28 mW from the
-workload, cells 46.28 mW and macros 25.00 mW at their estimate, analysed at
-89.11 mW). Both worst points are on M1 by the east edge, at
-(263.76, 139.59) um on VDD and (263.68, 181.44) um on VSS. The figure is
-an estimate, because the macros have no power model. Run 023's database
-gave 7.44 and 10.20 mV with the same case, worst at two clock tree
-buffers, and run 020, on another clock tree, 11.81 and 11.33 mV; the
-differences were not analysed.
+.. list-table:: Drop at 1.25 times peak power, make ir-peak (TT, workload)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro power
+     - analysed
+     - VDD
+     - VSS
+   * - Liberty plus estimate (default)
+     - 155.20 mW
+     - 15.22 mV (2.17%)
+     - 16.32 mV (2.33%)
+   * - estimate alone
+     - 89.11 mW
+     - 6.84 mV (0.98%)
+     - 7.13 mV (1.02%)
+
+The block's own drop at 1.25 times peak power is the first row, 15.22 mV
+on VDD and 16.32 mV on VSS. Both worst points lie at M1 supply pins of the
+blend accumulator macros on the east edge, at (270.47, 127.73) um on VDD
+and (270.47, 169.78) um on VSS. The second row is taken at less power than
+sign-off's own analysis at 1 times, so it is not a bound. Both rows are
+estimates, because the macros have no power model. Run 026 gave both rows
+on release 1.2's database and run 025 the same figures on release 1.1's,
+from 124.16 mW of workload power (cells 46.28 mW, macros 77.87 mW) and
+71.28 mW (macros 25.00 mW). Releases 1.0 and 1.1 quoted the second row
+only.
+
+The script's grid model is not sign-off's. ``make ir-peak`` takes M8 and M9
+at 0.336 and 0.356 ohm a square (the flow's layer resistance) and feeds a
+2 um square at each point, where ``signoff`` uses 0.401 ohm a square and
+1.6 um squares. A trial copy of the script with sign-off's values gave
+17.00 mV on VDD and 18.00 mV on VSS on run 025's database, which matches
+sign-off's 1-times drop scaled by 1.25 (16.9 and 18.3 mV). Until the
+right resistance is settled, the SoC should budget the larger for the
+block at 1.25 times peak power: 16.9 mV on VDD and 18.3 mV on VSS.
+
+On the estimate basis, run 023's database gave 10.20 mV on VSS with the
+same case, and run 025's 7.13 mV. In run 023 the clock buffer
+``clock_tree_154`` (BUFx24, 51.3 uW at 1.25 times) stood at the east end
+of a row that the halo of ``banks1.banks[2]`` cuts short, where the VSS
+rail at y = 129.60 um runs 4.2 um past its last via stack. All of the
+buffer's current ran along that stub of M1 and M2. Run 025's tree places
+the same buffer (``clock_tree_152``) one row higher, on a rail fed from
+both ends, where the drop is 5.58 mV. With that buffer's power set to 0,
+run 023's database gave 7.21 mV, and with its power moved onto the cell at
+the stub's end, run 025's gave 9.91 mV.
 
 The SoC's drop from its supply to the block's bumps must therefore stay
-within 21 mV less the block's own drop, on each rail.
+within 21 mV less the block's own drop, on each rail: 4.1 mV on VDD and
+2.7 mV on VSS with the budget above.
 
 Views
 -----
 
-``make flow-views`` writes the hand-off views from the final database
-into ``build/flow/views/``, after the GDS stage.
+``make eco-views`` writes release 1.2's hand-off views from its final
+database into ``build/flow/1.2/views/``, after the GDS stage, as ``make
+flow-views`` writes release 1.1's into ``build/flow/views/``. Against
+release 1.1 (run 027 against run 025), the abstract is the same byte for
+byte. In the models the setup arcs of ``s_axi_araddr`` and
+``s_axi_arvalid`` fell by up to 65 ps, and the clock-to-output arcs of the
+37 AXI4-Lite outputs rose by 7.4 to 45.6 ps at SS (``s_axi_arready``
+699.0 ps), because the ECO's cone loads the register file's reset net;
+no other arc moved by more than 0.7 ps. In the mode constraints only the
+``clk`` budgets' reference register changed, to the flop now nearest the
+mean clock arrival.
 
 .. list-table::
    :header-rows: 1

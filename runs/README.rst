@@ -222,10 +222,27 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 22,246 cells, 58.0% (own check)
+   * - :doc:`026-id-eco-trial`
+     - release 1.2's ECO (the ID register) on run 025's database; sign-off passes but for the views, and the ECO slowed the AXI outputs by up to 101 ps at SS
+     - +13.6 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 258 cells added, 92 removed (frozen check)
+   * - :doc:`027-id-eco`
+     - release 1.2's ECO with the cone behind the reset synchronizer's buffer; sign-off passes with release 1.2's views (release 1.2 candidate)
+     - +13.6 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 258 cells added, 92 removed, 0 moved; 58.1% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
 layout of run 025, release 1.1, written by ``make routed-image``'s script
-from its final database, is ``routed.png``):
+from its final database, is ``routed.png``, and the read cone of release
+1.2's ECO in run 027 is ``eco_area.png``):
 
 .. image:: placed.png

@@ -16,8 +16,11 @@ The design is **signed off** as release 1.1 (below): run 025 (`runs/025`)
 built it from a fresh clone with an empty build folder at eight flow
 threads, and `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` at commit
 0eb7445 ended `SIGNOFF PASS concealer: 30 passed` with every own check
-passing. The target table below is release 1.1's. Release 1.0 (run 023,
-commit 2629ced) is described after it.
+passing. The target table below is release 1.1's. Release 1.2 adds an
+identification register by a functional ECO on release 1.1's layout; its
+candidate, run 027, passes sign-off, and its release run from a fresh
+clone is still to be made (Release 1.2, below). Release 1.0 (run 023,
+commit 2629ced) is described last.
 
 ## Targets and results
 
@@ -53,6 +56,77 @@ from placement parasitics unless the run says otherwise.
 | hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/025`, `make views-check` | met |
 | memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/025`, `make netlist-bist` | met |
 | RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/025`, `signoff` | met |
+
+## Release 1.2 (candidate)
+
+Release 1.2 adds `ID` at 0x018, read-only, 0xC0CE0102: the block code
+0xC0CE and the release 0x0102 (`doc/interface.rst`, Identification).
+Software could not tell releases 1.0 and 1.1 apart, since they have the
+same register map and reset values. Each bit of the release field comes
+from a tie cell of its own, with one of the other value beside it, so
+that a later release can change the field in metal. It is the one RTL
+change after the freeze, and it enters release 1.1's routed database by a
+functional ECO (`flow/README.rst`, Release 1.2 ECO), not by a new
+implementation.
+
+- **Building 1.1 and 1.2**: `make flow-gds flow-views` builds release
+  1.1 in `build/flow/` from the RTL of 0eb7445, which the flow takes from
+  the repository's history (a shallow clone stops at synthesis). `make
+  eco-gds eco-views` builds release 1.2 in `build/flow/1.2/` on top of
+  it, and `make signoff` does both and judges release 1.2. Release 1.1's
+  sign-off stays at 0eb7445.
+- **Candidate**: run 027 (`runs/027`) ran the ECO on release 1.1's stages
+  from run 025 in 35 min 25 s at eight threads. `signoff` passed every
+  check but `rebuilt`, which still held release 1.1's views; after `make
+  views-check` passed they were copied to `views/`, and `signoff run
+  --record` on the same database ended `SIGNOFF PASS concealer: 30
+  passed` and wrote `runs/signoff.csv` (cell area 22,258.6 um2, synthesis
+  137,321 cells, wire 1,018,920 um; every other figure unchanged).
+- **The ECO**, from the frozen check against release 1.1's final
+  database: 258 cells added (201 cone gates, 32 tie cells, 24 delay
+  buffers, 1 slew buffer), 92 removed (the old cones' dead gates), 0
+  resized, 0 moved, 497 nets rerouted. Setup and hold are release 1.1's:
+  +13.6 ps at SS and +7.6 ps of hold at FF, TNS 0 in every mode and
+  corner. The read path into the changed registers has +317.9 ps of setup
+  at SS and +15.0 ps of hold at FF in the flow's view (release 1.1:
+  +328.8 and +10.5).
+- **Also changed**, from the review of release 1.1:
+  - the worst data slew at SS, 0.318 ns against 0.32 ns, came from an
+    SDFHx1 flop driving 93 um of M5 and M6 to a gate beside its macro,
+    which the repair after global route had buffered in run 023 but not
+    in run 025, whose estimate there came out under its 20% margin. The
+    ECO buffers that net (`flow/tcl/eco_slew.tcl`), and the worst slew is
+    now 0.296 ns, 24.1 ps to spare (release 1.0: 16 ps). Six more nets of
+    the same kind lie between 0.28 and 0.30 ns;
+  - `make ir-peak` counts each macro at its Liberty power plus the
+    estimate, as `signoff` does: VDD 15.22 mV and VSS 16.32 mV at
+    155.20 mW (run 027), against 6.84 and 7.13 mV at 89.11 mW with the
+    estimate alone, the basis of releases 1.0 and 1.1, which was taken at
+    less power than sign-off's own 1-times analysis. On sign-off's grid
+    resistance the drop would be about 10% higher, so the SoC budgets
+    18.3 mV for the block (`doc/integration.rst`, Power);
+  - the fall of that drop on VSS from 10.20 mV (run 023) to 7.13 mV
+    (run 025) was traced to one BUFx24 of the clock tree, which run 023
+    placed at the dead end of a VSS rail cut short by a macro halo and
+    run 025 one row higher on a rail fed from both ends.
+- **Views**: the abstract equals release 1.1's byte for byte. The models
+  differ at the AXI4-Lite ports: the read address setup arcs fell by up
+  to 65 ps, and the AXI outputs' clock-to-output arcs rose by 7 to 46 ps
+  at SS, since the new cone loads the register file's reset net. The mode
+  constraints differ only in the name of the `clk` budgets' reference
+  register, the one nearest the mean clock arrival (`runs/027`).
+- **Open**:
+  - the release run: one `make signoff` from a fresh clone with an empty
+    build folder, then `make ir-peak` on both bases, `make test-xcheck`,
+    `make views-check`, `signoff run --record` and `--release`;
+  - the AXI outputs' 7 to 46 ps at SS (above); the ECO could hang its
+    cone on a buffer of its own instead;
+  - which resistance of M8 and M9 is right, 0.336 and 0.356 ohm a square
+    (the flow's) or 0.401 (sign-off's);
+  - the macros have typical views only, so macro timing at SS and FF, and
+    macro power, are estimates;
+  - run 024's 6-byte placement difference (Release 1.1, below) was not
+    traced further.
 
 ## Release 1.1
 
@@ -192,21 +266,23 @@ The project needs these tools on the machine, and installs none of them:
 | `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, coverage; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
-| `make flow-place` | synthesis, scan swap, floorplan, power grid and placement |
+| `make flow-place` | release 1.1's RTL, taken from its commit in the repository's history, through synthesis, scan swap, floorplan, power grid and placement (a shallow clone stops here) |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
 | `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (6 min 50 s at eight threads on run 025's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
+| `make eco-synth`, `eco-cone`, `eco-final`, `eco-gds`, `eco-views` | release 1.2: the checked-out RTL's synthesis, the fan-in cones of the read-data registers that `ID` sets, the functional ECO on release 1.1's final database, its GDS and its views, all in `build/flow/1.2/` (`flow/README.rst`, Release 1.2 ECO) |
+| `make eco-image` | `runs/eco_area.png`, the ECO's read cone in the 1.2 layout with its new cells highlighted |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
-| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, macros at their estimate, drop maps in `runs/` (38 min on run 025's database beside `make signoff`, most of it the Verilator build) |
+| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in `runs/` (about 35 min, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
 | `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (39 min on run 025's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,781 gates unknown) |
-| `make signoff` | the flow from a clean checkout to the GDS, the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 023: one invocation in a clean clone, 3 h 24 min at eight flow threads and seven sign-off threads, 30.1 GB at most; run 025: the flow 3 h 12 min, then the sign-off part 43 min) |
+| `make signoff` | the flow from a clean checkout to release 1.1's database, release 1.2's ECO, its GDS and views, then `signoff run` in full on release 1.2 beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 023: one invocation in a clean clone, 3 h 24 min at eight flow threads and seven sign-off threads, 30.1 GB at most; run 025: the flow 3 h 12 min, then the sign-off part 43 min) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
-the quick placement and its checks) run side by side. A clean-clone run
-of `.ci/run` with an empty HOME on seven cores took 22 min 54 s at 7ef2287
-(this tree's code and flow), while a 12-thread `signoff` run shared the
-machine.
+the quick placement and its checks, on the checked-out RTL) run side by
+side. A clean-clone run of `.ci/run` with an empty HOME on seven cores
+took 19 min 52 s at 652f269, while run 027's ECO shared the machine;
+later commits change only the ECO stage, the views and documents.
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
