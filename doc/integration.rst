@@ -15,15 +15,18 @@ and grid in the plan (Concealer plan).
 
 Figures come from full builds, and each names its run and the check that
 made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 025 built release 1.1 from a fresh clone with
-an empty build folder. Its sign-off ended SIGNOFF PASS, with a worst setup
-slack of +13.6 ps at SS and a worst hold slack of +7.6 ps at FF, and every
-own check passed. Its views equal run 024's byte for byte. Release 1.2
-adds the identification register (Identification, below) by a functional
-ECO on that layout. Its candidate, run 027, gave the same setup and hold
-slack in every mode and corner but for a fraction of a picosecond, and
-changed the views where Views says. Release 1.0 was run 023. Sections that still quote run 023, run 020 or run 019 say
-so; those figures were not measured again on run 025.
+``make own-checks``). Run 028 built release 1.2 from a fresh clone with
+an empty build folder: release 1.1's layout, whose databases equal run
+025's byte for byte, and on it the functional ECO that adds the
+identification register (Identification, below). Its sign-off ended
+SIGNOFF PASS, with a worst setup slack of +13.6 ps at SS and a worst hold
+slack of +7.6 ps at FF, and every own check passed. Its views equal run
+027's, the release 1.2 candidate, byte for byte, and differ from release
+1.1's where Views says. Run 025 was release 1.1 and run 023 release 1.0.
+Sections that quote run 025, run 023, run 020 or run 019 say so; run 028
+gave the same setup and hold slack as run 025 in every mode and corner
+but for a fraction of a picosecond, and the clock insertion below within
+0.8 ps.
 
 Placement
 ---------
@@ -202,9 +205,10 @@ OCV derate taken off). For balancing with the neighbouring decoder blocks
 we also give the derated figures, which the SoC's own timing will see with
 the same derate.
 
-The clock insertion figures for balancing are those of run 025:
+The clock insertion figures for balancing are those of run 028, release
+1.2 (release 1.1, run 025, differed by 0.8 ps at most):
 
-.. list-table:: Insertion at the flops, run 025, own checks (routed, extracted)
+.. list-table:: Insertion at the flops, run 028, own checks (routed, extracted)
    :header-rows: 1
    :widths: 12 10 10 22 12 20 14
 
@@ -218,48 +222,48 @@ The clock insertion figures for balancing are those of run 025:
    * - ``clk``
      - SS
      - 21,736
-     - 255.1 / 290.2 / 322.3
-     - 67.2
-     - 338.4, 70.6
+     - 254.3 / 290.0 / 322.3
+     - 68.0
+     - 338.4, 71.4
      - 57.3
    * - ``clk``
      - TT
      - 21,736
-     - 202.6 / 233.0 / 262.4
-     - 59.8
-     - 275.5, 62.7
+     - 202.2 / 232.9 / 262.4
+     - 60.2
+     - 275.5, 63.2
      - 40.8
    * - ``clk``
      - FF
      - 21,736
-     - 175.6 / 203.3 / 232.5
-     - 56.9
-     - 244.1, 59.7
+     - 175.4 / 203.3 / 232.5
+     - 57.2
+     - 244.1, 60.0
      - 32.4
    * - ``axi_clk``
      - SS
      - 58
-     - 305.1 / 310.6 / 330.9
+     - 305.5 / 311.1 / 331.3
      - 25.9
-     - 347.5, 27.2
-     - 19.8
+     - 347.9, 27.2
+     - 20.0
    * - ``axi_clk``
      - TT
      - 58
-     - 234.9 / 239.6 / 260.4
-     - 25.5
-     - 273.4, 26.8
-     - 13.9
+     - 235.2 / 239.9 / 260.8
+     - 25.6
+     - 273.8, 26.9
+     - 14.1
    * - ``axi_clk``
      - FF
      - 58
-     - 197.3 / 201.7 / 222.4
+     - 197.5 / 201.9 / 222.7
      - 25.1
-     - 233.5, 26.3
-     - 12.1
+     - 233.8, 26.4
+     - 12.3
 
-In run 025 the mean of ``axi_clk`` lies +20.5 ps (SS), +6.6 ps (TT) and
--1.7 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Release 1.0
+In run 028 the mean of ``axi_clk`` lies +21.0 ps (SS), +7.0 ps (TT) and
+-1.3 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Release 1.0
 (run 023) had ``clk`` at 250.4 to 319.9 ps with 69.5 ps of skew at SS.
 
 Run 019, an earlier build that also met both limits, is kept for
@@ -441,59 +445,63 @@ effects move a port path away from that reference:
   it added 28 and again left out a clock gate's enable from
   ``fill_valid``, at +19.5 ps in the flow's view.
 
-The margins left at the ports below are run 025's and run 023's (the
-worst port path of each group in ``func``, setup at SS and hold at FF),
-both read from ``signoff``'s timing reports of that mode.
+The margins left at the ports below are run 028's (release 1.2) and run
+025's (release 1.1): the worst port path of each group in ``func``, setup
+at SS and hold at FF, both read from ``signoff``'s timing tables of that
+mode (run 023's, release 1.0, are in that release's version of this
+note). The register ports moved with the ECO's cone: the outputs' worst setup
+fell by 16.7 ps, and the inputs' worst hold by 3.6 ps, now at the read
+address.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - ports
+     - run 028 setup at SS (ps)
+     - run 028 hold at FF (ps)
      - run 025 setup at SS (ps)
      - run 025 hold at FF (ps)
-     - run 023 setup at SS (ps)
-     - run 023 hold at FF (ps)
    * - fill inputs
+     - +14.2 (``fill_data``)
+     - +21.9 (``fill_data``)
      - +14.3 (``fill_data``)
      - +22.6 (``fill_data``)
-     - +17.2 (``fill_data``)
-     - +12.7 (``fill_data``)
    * - descriptor and ring inputs
+     - +34.7 (``desc_data``)
+     - +17.6 (``desc_data``)
      - +34.8 (``desc_data``)
      - +18.3 (``desc_data``)
-     - +29.2 (``desc_data``)
-     - +14.7 (``nbr_data``)
    * - ``out_ready``
      - +95.6
+     - +22.3
+     - +95.6
      - +23.0
-     - +106.5
-     - +25.3
    * - stream outputs
      - +37.2 (``out_valid``)
+     - +41.6 (``out_data``)
+     - +37.2 (``out_valid``)
      - +40.9 (``out_data``)
-     - +52.2 (``out_valid``)
-     - +41.9 (``out_data``)
    * - register inputs
-     - +298.6
-     - +24.5
-     - +298.2
-     - +25.0
+     - +298.2 (``s_axi_awvalid``)
+     - +20.9 (``s_axi_araddr``)
+     - +298.6 (``s_axi_awvalid``)
+     - +24.5 (``s_axi_awaddr``)
    * - register outputs
-     - +290.7
-     - +53.5
-     - +309.6
-     - +53.7
+     - +274.0 (``s_axi_rvalid``)
+     - +60.7 (``s_axi_arready``)
+     - +290.7 (``s_axi_rdata``)
+     - +53.5 (``s_axi_arready``)
    * - ``scan_in``
      - +163.4
+     - +25.5
+     - +163.4
      - +26.2
-     - +163.6
-     - +17.0
    * - ``scan_out``
      - +46.4
      - +58.4
-     - +58.6
-     - +60.0
+     - +46.4
+     - +58.4
 
 Resets
 ------
@@ -708,12 +716,12 @@ vector phases). Static drop is linear in current, so sign-off judges the
 block at the workload's power against 2.4% (16.8 mV). ``signoff`` computes
 the power at TT from the workload's activity and counts each macro at its
 Liberty power plus the specification's estimate (2.5 mW for each 256x64
-bank, 1.0 mW for each other macro). The 78.0 mW of macros in run 025's
-123.3 mW are 52.9 mW from the Liberty views and 25.0 mW of estimates. Each
+bank, 1.0 mW for each other macro). The 78.0 mW of macros in run 028's
+123.3 mW (run 025's the same) are 52.9 mW from the Liberty views and 25.0 mW of estimates. Each
 net is analysed statically with its 486 feed points spread over its pads
 (45 on a whole pad, 18 on a cut one).
 
-.. list-table:: Sign-off power and IR, run 025, signoff (TT, workload)
+.. list-table:: Sign-off power and IR, run 028, signoff (TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -732,7 +740,7 @@ net is analysed statically with its 486 feed points spread over its pads
 
 Both worst points lie at blend accumulator macros on the east side. At
 1.25 times that power the block draws about 220 mA, some 18.3 mA a bump
-on each rail (derived from run 025's 123.3 mW at 0.7 V).
+on each rail (derived from run 028's 123.3 mW at 0.7 V).
 
 In the SoC the drop of the package and the SoC grid above the bumps adds
 to the block's own, so the 21 mV limit is shared between them. The
@@ -771,8 +779,9 @@ on VDD and 16.32 mV on VSS. Both worst points lie at M1 supply pins of the
 blend accumulator macros on the east edge, at (270.47, 127.73) um on VDD
 and (270.47, 169.78) um on VSS. The second row is taken at less power than
 sign-off's own analysis at 1 times, so it is not a bound. Both rows are
-estimates, because the macros have no power model. Run 026 gave both rows
-on release 1.2's database and run 025 the same figures on release 1.1's,
+estimates, because the macros have no power model. Run 028, the release
+build, gave both rows on release 1.2's database, as runs 026 and 027
+did, and run 025 the same figures on release 1.1's,
 from 124.16 mW of workload power (cells 46.28 mW, macros 77.87 mW) and
 71.28 mW (macros 25.00 mW). Releases 1.0 and 1.1 quoted the second row
 only.
@@ -807,7 +816,7 @@ Views
 ``make eco-views`` writes release 1.2's hand-off views from its final
 database into ``build/flow/1.2/views/``, after the GDS stage, as ``make
 flow-views`` writes release 1.1's into ``build/flow/views/``. Against
-release 1.1 (run 027 against run 025), the abstract is the same byte for
+release 1.1 (run 028's views, equal to run 027's, against run 025's), the abstract is the same byte for
 byte. In the models the setup arcs of ``s_axi_araddr`` and
 ``s_axi_arvalid`` fell by up to 65 ps, and the clock-to-output arcs of the
 37 AXI4-Lite outputs rose by 7.4 to 45.6 ps at SS (``s_axi_arready``

@@ -12,52 +12,54 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off** as release 1.1 (below): run 025 (`runs/025`)
-built it from a fresh clone with an empty build folder at eight flow
-threads, and `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` at commit
-0eb7445 ended `SIGNOFF PASS concealer: 30 passed` with every own check
-passing. The target table below is release 1.1's. Release 1.2 adds an
-identification register by a functional ECO on release 1.1's layout; its
-candidate, run 027, passes sign-off, and its release run from a fresh
-clone is still to be made (Release 1.2, below). Release 1.0 (run 023,
-commit 2629ced) is described last.
+The design is **signed off** as release 1.2 (below): run 028 (`runs/028`)
+built it from a fresh clone of commit bb36ce9 with an empty build folder
+in one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7`, which made
+release 1.1's layout from its commit, added the identification register
+by a functional ECO on it, and ended `SIGNOFF PASS concealer: 31 passed`
+with every own check passing. The target table below is release 1.2's.
+Releases 1.1 (run 025, commit 0eb7445) and 1.0 (run 023, commit 2629ced)
+are described after it.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and the commit of
-the RTL that run used. Placement and tree figures are at the slow corner
+the RTL that run used. Run 028 is release 1.2's build at bb36ce9: release
+1.1's layout from the RTL of 0eb7445, and the 1.2 RTL's ECO on it. Placement and tree figures are at the slow corner
 from placement parasitics unless the run says otherwise.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/025`, `signoff` bench (workload run), 0eb7445 | met, 469 lane-cycles to spare |
+| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/028`, `signoff` bench (workload run), bb36ce9 | met, 469 lane-cycles to spare |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,865 synthesized (13 of them macros), 147,171 standard cells routed, by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/025` | planned size corrected, not missed; sign-off ceiling met |
-| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `runs/025`, `signoff` bench | met |
-| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/025`, `signoff` coverage | met, 9.5 points to spare |
-| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/025`, `signoff` mutants | met, 5 and 20 points to spare |
+| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 137,321 synthesized (13 of them macros), 147,337 standard cells routed; by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/028` | planned size corrected, not missed; sign-off ceiling met |
+| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `runs/028`, `signoff` bench | met |
+| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/028`, `signoff` coverage | met, 9.5 points to spare |
+| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/028`, `signoff` mutants | met, 5 and 20 points to spare |
+| identification register | `ID` reads the block code and release, unchanged by writes and resets | 0xC0CE0102 in the bench (12 runs) and on the final netlist from a four-state start after both resets | `runs/028`, `signoff` bench, `make reset-xcheck` | met |
+| functional ECO on release 1.1's layout | base cells neither moved nor resized; only the changed cone's cells listed | 258 cells added, 92 removed, 0 resized, 0 moved, 497 nets rerouted; ports, pins, outline, clock tree, placement and logic unchanged but for the 23 read-data registers and 92 gates listed | `runs/028`, `signoff` frozen | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met, 44.0 ps to spare |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): SS 322.3 ps and 67.2 ps, TT 262.4 and 59.8, FF 232.5 and 56.9; derated by 1.05 (not judged): SS 338.4 and 70.6, TT 275.5 and 62.7, FF 244.1 and 59.7 | `runs/025`, `make own-checks` | met, 27.7 ps and 12.8 ps to spare at SS (11.6 ps of insertion derated) |
-| `axi_clk` root delay | mean within 30 ps of `clk` | +20.5 ps (SS), +6.6 (TT), -1.7 (FF), routed | `runs/025`, `make own-checks` | met, 9.5 ps to spare |
-| global route | no overflow | 0 on every layer; setup -2.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/025` | met (overflow) |
-| utilization | 54% at floorplan | 54.7% at floorplan, 58.0% routed | `runs/025`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/023`, `signoff` goals | locked, met |
-| SLVT share | at most 28% of cells | 18.8% of 147,171 cells, routed | `runs/025`, `make own-checks` | met, 9.2 points to spare |
-| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/025`, `make scan-shift` | met |
-| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 251 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/025`, `make capture-gate` | met |
-| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,781 gates unknown in shift from an unknown state and in two capture pulses | `runs/025`, `make test-xcheck` | met |
-| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/025`, `make reset-xcheck` | met |
-| routing | no violation, open or short | 0 router violations after the ECO's full route; `signoff` routing passes | `runs/025` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/025`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +13.6 ps at SS in func, +14.3 in capture (TNS 0 in every mode and corner), +6.74 ns in shift (`scan_en` to an SE pin); hold +7.6 ps (FF), +14.5 ps (TT), +22.7 ps (SS); `scan_en` hold +38.1 ps (FF); port skew on `clk` 29.6 ps at SS against 42.1 | `runs/025`, `signoff` | met, 13.6 ps of setup, 7.6 ps of hold and 12.5 ps of port skew to spare |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.318 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 40.8 ps against 60 | `runs/025`, `signoff` | met, 1.9 ps and 19.2 ps to spare |
-| power and IR | static drop within 2.4% at the workload's power | 123.3 mW (TT, workload); drop 1.93% VDD, 2.08% VSS | `runs/025`, `signoff` | met, 0.32 points to spare |
-| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | VDD 6.84 mV (0.98%), VSS 7.13 mV (1.02%), at 89.11 mW: workload activity of the routed netlist, macros at their estimate (an estimate: the macros have no power model); maps in `runs/ir_peak_VDD.png`, `runs/ir_peak_VSS.png` | `runs/025`, `make ir-peak` | met, 13.9 mV to spare |
-| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.27 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/025`, `make views-check` | met |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/025`, `make netlist-bist` | met |
-| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/025`, `signoff` | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): SS 322.3 ps and 68.0 ps, TT 262.4 and 60.2, FF 232.5 and 57.2; derated by 1.05 (not judged): SS 338.4 and 71.4, TT 275.5 and 63.2, FF 244.1 and 60.0 | `runs/028`, `make own-checks` | met, 27.7 ps and 12.0 ps to spare at SS (11.6 ps of insertion derated) |
+| `axi_clk` root delay | mean within 30 ps of `clk` | +21.0 ps (SS), +7.0 (TT), -1.3 (FF), routed | `runs/028`, `make own-checks` | met, 9.0 ps to spare |
+| global route | no overflow | 0 on every layer; setup -2.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF), in release 1.1's flow | `runs/028` (equal to `runs/025`) | met (overflow) |
+| utilization | 54% at floorplan | 54.7% at floorplan, 58.1% routed | `runs/028`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/028`, `signoff` goals | locked, met |
+| SLVT share | at most 28% of cells | 18.8% of 147,337 cells, routed | `runs/028`, `make own-checks` | met, 9.2 points to spare |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/028`, `make scan-shift` | met |
+| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 251 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/028`, `make capture-gate` | met |
+| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,781 gates unknown in shift from an unknown state and in two capture pulses | `runs/028`, `make test-xcheck` | met |
+| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/028`, `make reset-xcheck` | met |
+| routing | no violation, open or short | 0 router violations after the ECO's route; `signoff` routing passes | `runs/028` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/028`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +13.6 ps at SS in func, +14.2 in capture (TNS 0 in every mode and corner), +6.74 ns in shift (`scan_en` to an SE pin); hold +7.6 ps (FF), +14.5 ps (TT), +22.7 ps (SS); port skew on `clk` 29.8 ps at SS against 42.1; the `ID` read path +317.9 ps of setup at SS and +15.0 ps of hold at FF (flow's view) | `runs/028`, `signoff` | met, 13.6 ps of setup, 7.6 ps of hold and 12.3 ps of port skew to spare |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.296 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 40.8 ps against 60 | `runs/028`, `signoff` | met, 24.1 ps and 19.2 ps to spare |
+| power and IR | static drop within 2.4% at the workload's power | 123.3 mW (TT, workload; macros 78.0 mW, Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.08% VSS (14.6 mV) | `runs/028`, `signoff` | met, 0.32 points to spare |
+| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.22 mV (2.17%), VSS 16.32 mV (2.33%) at 155.20 mW; estimate alone: 6.84 and 7.13 mV at 89.11 mW; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/028`, `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
+| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.18 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/028`, `make views-check` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/028`, `make netlist-bist` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/028`, `signoff` | met |
 
-## Release 1.2 (candidate)
+## Release 1.2
 
 Release 1.2 adds `ID` at 0x018, read-only, 0xC0CE0102: the block code
 0xC0CE and the release 0x0102 (`doc/interface.rst`, Identification).
@@ -69,27 +71,44 @@ change after the freeze, and it enters release 1.1's routed database by a
 functional ECO (`flow/README.rst`, Release 1.2 ECO), not by a new
 implementation.
 
+- **Commit**: bb36ce9. Its RTL, constraints, flow scripts, committed
+  views and sign-off configuration are the release. Later commits change
+  only this README, `doc/` and `runs/`.
+- **Signed off**: run 028 (`runs/028`). A fresh clone at bb36ce9 with an
+  empty build folder ran one `make signoff FLOW_THREADS=8
+  SIGNOFF_THREADS=7` (5 h 7 min): release 1.1's flow, release 1.2's
+  synthesis, cones, ECO, GDS and views, then `signoff run` beside the own
+  checks. It ended `SIGNOFF PASS concealer: 31 passed` (the frozen check
+  among them) and every own check passed. Release 1.1's databases came
+  out equal to run 025's byte for byte, release 1.2's final database
+  equal to run 027's, and the views equal to the committed ones. On the
+  same database `make test-xcheck`, `make ir-peak` on both macro power
+  bases and `make views-check` passed; `signoff run --record` and then
+  `signoff run --release` followed on the same build (`runs/028`).
 - **Building 1.1 and 1.2**: `make flow-gds flow-views` builds release
   1.1 in `build/flow/` from the RTL of 0eb7445, which the flow takes from
-  the repository's history (a shallow clone stops at synthesis). `make
-  eco-gds eco-views` builds release 1.2 in `build/flow/1.2/` on top of
-  it, and `make signoff` does both and judges release 1.2. Release 1.1's
-  sign-off stays at 0eb7445.
-- **Candidate**: run 027 (`runs/027`) ran the ECO on release 1.1's stages
-  from run 025 in 35 min 25 s at eight threads. `signoff` passed every
-  check but `rebuilt`, which still held release 1.1's views; after `make
-  views-check` passed they were copied to `views/`, and `signoff run
-  --record` on the same database ended `SIGNOFF PASS concealer: 30
-  passed` and wrote `runs/signoff.csv` (cell area 22,258.6 um2, synthesis
-  137,321 cells, wire 1,018,920 um; every other figure unchanged).
+  the repository's history by `git archive` (a shallow clone stops at
+  synthesis with a message). `make eco-gds eco-views` builds release 1.2
+  in `build/flow/1.2/` on top of it, and `make signoff` does both and
+  judges release 1.2. Release 1.1's own sign-off stays at 0eb7445.
 - **The ECO**, from the frozen check against release 1.1's final
   database: 258 cells added (201 cone gates, 32 tie cells, 24 delay
   buffers, 1 slew buffer), 92 removed (the old cones' dead gates), 0
-  resized, 0 moved, 497 nets rerouted. Setup and hold are release 1.1's:
-  +13.6 ps at SS and +7.6 ps of hold at FF, TNS 0 in every mode and
-  corner. The read path into the changed registers has +317.9 ps of setup
-  at SS and +15.0 ps of hold at FF in the flow's view (release 1.1:
-  +328.8 and +10.5).
+  resized, 0 moved, 497 nets rerouted (the 157 whose wires the ECO took
+  out, the new nets, and neighbours that the detailed route moved).
+- **Before and after** (run 025, release 1.1, against run 028, both from
+  `signoff`; TNS 0 in every mode and corner of both):
+
+  | figure | run 025 (1.1) | run 028 (1.2) |
+  |---|---|---|
+  | setup, func, SS / TT / FF | +13.6 / +104.5 / +152.4 ps | +13.6 / +104.3 / +151.9 ps |
+  | setup, capture, SS | +14.3 ps | +14.2 ps |
+  | hold, every mode, SS / TT / FF | +22.7 / +14.5 / +7.6 ps | +22.7 / +14.5 / +7.6 ps |
+  | read path into the changed registers, setup SS / hold FF (flow's view) | +328.8 / +10.5 ps | +317.9 / +15.0 ps |
+  | worst data slew, SS | 0.318 ns | 0.296 ns |
+  | power (TT, workload); drop VDD / VSS | 123.3 mW; 1.93% / 2.08% | 123.3 mW; 1.93% / 2.08% |
+  | standard cells; utilization | 147,171; 58.0% | 147,337; 58.1% |
+
 - **Also changed**, from the review of release 1.1:
   - the worst data slew at SS, 0.318 ns against 0.32 ns, came from an
     SDFHx1 flop driving 93 um of M5 and M6 to a gate beside its macro,
@@ -100,11 +119,12 @@ implementation.
     the same kind lie between 0.28 and 0.30 ns;
   - `make ir-peak` counts each macro at its Liberty power plus the
     estimate, as `signoff` does: VDD 15.22 mV and VSS 16.32 mV at
-    155.20 mW (run 027), against 6.84 and 7.13 mV at 89.11 mW with the
-    estimate alone, the basis of releases 1.0 and 1.1, which was taken at
-    less power than sign-off's own 1-times analysis. On sign-off's grid
+    155.20 mW, against 6.84 and 7.13 mV at 89.11 mW with the estimate
+    alone, the basis of releases 1.0 and 1.1, which was taken at less
+    power than sign-off's own 1-times analysis. On sign-off's grid
     resistance the drop would be about 10% higher, so the SoC budgets
-    18.3 mV for the block (`doc/integration.rst`, Power);
+    16.9 mV on VDD and 18.3 mV on VSS for the block
+    (`doc/integration.rst`, Power);
   - the fall of that drop on VSS from 10.20 mV (run 023) to 7.13 mV
     (run 025) was traced to one BUFx24 of the clock tree, which run 023
     placed at the dead end of a VSS rail cut short by a macro halo and
@@ -115,18 +135,17 @@ implementation.
   at SS, since the new cone loads the register file's reset net. The mode
   constraints differ only in the name of the `clk` budgets' reference
   register, the one nearest the mean clock arrival (`runs/027`).
-- **Open**:
-  - the release run: one `make signoff` from a fresh clone with an empty
-    build folder, then `make ir-peak` on both bases, `make test-xcheck`,
-    `make views-check`, `signoff run --record` and `--release`;
+- **Open** in 1.2, none of which fails a limit:
   - the AXI outputs' 7 to 46 ps at SS (above); the ECO could hang its
     cone on a buffer of its own instead;
   - which resistance of M8 and M9 is right, 0.336 and 0.356 ohm a square
-    (the flow's) or 0.401 (sign-off's);
+    (the flow's layer resistance) or 0.401 (sign-off's);
+    the SoC budget takes the larger drop;
   - the macros have typical views only, so macro timing at SS and FF, and
     macro power, are estimates;
-  - run 024's 6-byte placement difference (Release 1.1, below) was not
-    traced further.
+  - the 4 bytes by which run 028's global-route database differs from
+    run 025's (equal DEF and guides, equal routed database after it), and
+    run 024's 6-byte placement difference, were not traced.
 
 ## Release 1.1
 
@@ -273,16 +292,16 @@ The project needs these tools on the machine, and installs none of them:
 | `make eco-image` | `runs/eco_area.png`, the ECO's read cone in the 1.2 layout with its new cells highlighted |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
-| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in `runs/` (about 35 min, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min) |
+| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 028's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 6 min) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
-| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (39 min on run 025's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,781 gates unknown) |
-| `make signoff` | the flow from a clean checkout to release 1.1's database, release 1.2's ECO, its GDS and views, then `signoff run` in full on release 1.2 beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 023: one invocation in a clean clone, 3 h 24 min at eight flow threads and seven sign-off threads, 30.1 GB at most; run 025: the flow 3 h 12 min, then the sign-off part 43 min) |
+| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (44 min on run 028's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,781 gates unknown) |
+| `make signoff` | the flow from a clean checkout to release 1.1's database, release 1.2's ECO, its GDS and views, then `signoff run` in full on release 1.2 beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 028: one invocation in a fresh clone, 5 h 7 min at eight flow threads and seven sign-off threads, 34.0 GB at most for the clone's tools together) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL) run side by
-side. A clean-clone run of `.ci/run` with an empty HOME on seven cores
-took 19 min 52 s at 652f269, while run 027's ECO shared the machine;
-later commits change only the ECO stage, the views and documents.
+side. A clean-clone run of `.ci/run` with an empty HOME took 20 min
+23 s at bb36ce9; later commits change only documents and run records.
+
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
