@@ -367,9 +367,16 @@ Record and release
 After ``make signoff``, in the same folder at the same commit:
 
 1. ``signoff run signoff/concealer.toml -j 7 --record --out
-   build/signoff/record``, from 04:26 beside ``make views-check``.
+   build/signoff/record``, 04:26:22 to 05:13:34 (47 min 12 s, ``make
+   views-check``, ``make ir-peak IR_MACRO_LIBERTY=0`` and a CI rehearsal
+   beside it): ``SIGNOFF PASS concealer: 30 passed; not applicable:
+   antenna, levels, faults, record``. It wrote the same 17 figures as run
+   027's record: ``runs/signoff.csv`` came out unchanged.
 2. ``signoff run signoff/concealer.toml -j 7 --release --out
-   build/signoff/release``, after it.
+   build/signoff/release``, 05:13:38 to 06:03:04 (49 min 26 s), with
+   the release bars applied (its report gives ``release: true``, nothing
+   left out): ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS
+   concealer: 31 passed; not applicable: antenna, levels, faults``.
 
 What failed or went unchecked
 -----------------------------

@@ -80,11 +80,14 @@ implementation.
   synthesis, cones, ECO, GDS and views, then `signoff run` beside the own
   checks. It ended `SIGNOFF PASS concealer: 31 passed` (the frozen check
   among them) and every own check passed. Release 1.1's databases came
-  out equal to run 025's byte for byte, release 1.2's final database
+  out equal to run 025's byte for byte but the global-route one (4 bytes;
+  equal DEF and route guides), release 1.2's final database
   equal to run 027's, and the views equal to the committed ones. On the
   same database `make test-xcheck`, `make ir-peak` on both macro power
-  bases and `make views-check` passed; `signoff run --record` and then
-  `signoff run --release` followed on the same build (`runs/028`).
+  bases and `make views-check` passed. On the same build `signoff run
+  --record` ended `SIGNOFF PASS concealer: 30 passed` and wrote
+  `runs/signoff.csv` unchanged, and `signoff run --release` against it
+  ended `SIGNOFF PASS concealer: 31 passed` with the release bars.
 - **Building 1.1 and 1.2**: `make flow-gds flow-views` builds release
   1.1 in `build/flow/` from the RTL of 0eb7445, which the flow takes from
   the repository's history by `git archive` (a shallow clone stops at
@@ -106,6 +109,7 @@ implementation.
   | hold, every mode, SS / TT / FF | +22.7 / +14.5 / +7.6 ps | +22.7 / +14.5 / +7.6 ps |
   | read path into the changed registers, setup SS / hold FF (flow's view) | +328.8 / +10.5 ps | +317.9 / +15.0 ps |
   | worst data slew, SS | 0.318 ns | 0.296 ns |
+  | register ports: outputs' worst setup at SS; inputs' worst hold at FF | +290.7 ps; +24.5 ps | +274.0 ps; +20.9 ps |
   | power (TT, workload); drop VDD / VSS | 123.3 mW; 1.93% / 2.08% | 123.3 mW; 1.93% / 2.08% |
   | standard cells; utilization | 147,171; 58.0% | 147,337; 58.1% |
 
