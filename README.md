@@ -304,8 +304,9 @@ The project needs these tools on the machine, and installs none of them:
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL) run side by
-side. A clean-clone run of `.ci/run` with an empty HOME took 20 min
-23 s at bb36ce9; later commits change only documents and run records.
+side. A clean-clone run of `.ci/run` with an empty HOME on eight cores,
+beside run 028's record run, took 25 min 22 s at 778c5be; later commits
+change only documents.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
