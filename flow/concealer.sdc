@@ -31,13 +31,16 @@ if {$concealer_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$concealer_mode eq "capture"} {
-    # At-speed capture forces the synchronized resets off and the clock gates open.
+    # At-speed capture forces the synchronized resets off. The clock gates
+    # take SE from scan_en, which is low, so they follow their enables.
     set_case_analysis 1 [get_ports test_mode]
     # Capture clocks the functional data into the scan flops.
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$concealer_mode eq "shift"} {
-    # Shift runs with the resets and clock gates forced as in capture.
+    # Shift runs with the synchronized resets forced off as in capture.
+    # scan_en is an input here, high while the chains shift, and holds every
+    # clock gate open through its SE pin.
     set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -97,7 +97,6 @@ module block_ctrl (
       window_seen <= 2'b00;
       match_ready_seen <= 2'b00;
       select_seen <= 1'b0;
-      sent_seen <= 1'b0;
       done_seen <= 2'b00;
       holding_seen <= 1'b0;
       accept_seen <= 3'b000;
@@ -109,7 +108,6 @@ module block_ctrl (
       window_seen <= window_ok;
       match_ready_seen <= match_ready;
       select_seen <= ready_for_start;
-      sent_seen <= block_sent;
       done_seen <= match_done;
       holding_seen <= cand_holding || ring_holding || fill_holding;
       accept_seen <= stream_accept;
@@ -118,13 +116,18 @@ module block_ctrl (
     end
   end
 
-  // Sticky events and clears are kept through a core reset, so they take the
-  // register reset only.
+  // Sticky events, sent trailers and clears are kept through a core reset,
+  // so they take the register reset only: an event on the edge where a core
+  // reset starts to act still reaches the registers. The synchronizer holds
+  // the core reset for at least two cycles, so in_flight is cleared after
+  // the last such trailer.
   always_ff @(posedge clk) begin
     if (axi_rst) begin
+      sent_seen <= 1'b0;
       event_seen <= 4'b0000;
       clear_seen <= 4'b0000;
     end else begin
+      sent_seen <= block_sent;
       event_seen <= {ring_error_pulse, desc_error_pulse, bist_refused_pulse, bist_done_pulse};
       clear_seen <= status_clear[5:2];
     end
@@ -275,12 +278,14 @@ module block_ctrl (
 
   // BIST IDLE
   // A beat taken at a port shows in the unit holding flags only a few cycles
-  // later, so recent port activity also counts as not idle.
+  // later, so recent port activity also counts as not idle. A core reset
+  // leaves the core idle, so both start at their idle values.
   logic [1:0] quiet_count;
+  logic       idle_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      quiet_count <= 2'd0;
+      quiet_count <= 2'd3;
     end else if (accept_seen != 3'b000) begin
       quiet_count <= 2'd0;
     end else if (quiet_count != 2'd3) begin
@@ -290,9 +295,9 @@ module block_ctrl (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle <= 1'b0;
+      idle_q <= 1'b1;
     end else begin
-      idle <= !busy
+      idle_q <= !busy
               && !start
               && !holding_seen
               && !job_seen
@@ -300,6 +305,11 @@ module block_ctrl (
               && quiet_count == 2'd3;
     end
   end
+
+  // A start command is decided on the edge after it arrives, with the stream
+  // readies low before that edge, so the beats taken on the edge before are
+  // added here.
+  assign idle = idle_q && accept_seen == 3'b000;
 
   // STICKY STATUS
   // status_clear stays high for one axi_clk cycle, two core cycles. Only its

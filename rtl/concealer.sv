@@ -93,6 +93,7 @@ module concealer #(
   logic [31:0]  block_count;
   logic [31:0]  busy_cycles;
 
+  logic         bist_hold;
   logic         bist_active;
   logic         stream_hold;
   logic         bist_done_pulse;
@@ -263,6 +264,7 @@ module concealer #(
     .axi_rst            (axi_rst),
     .bist_toggle        (bist_toggle),
     .idle               (idle),
+    .bist_hold          (bist_hold),
     .bist_active        (bist_active),
     .bist_done_pulse    (bist_done_pulse),
     .bist_refused_pulse (bist_refused_pulse),
@@ -285,9 +287,10 @@ module concealer #(
     .vec_rdata          (vec_bist_rdata)
   );
 
-  // The stream units see BIST one cycle longer, so that no beat is taken in
-  // the cycle in which bist_done_pulse clears their state.
-  assign stream_hold = bist_active || bist_done_pulse;
+  // The stream units are held while a start command waits for its decision,
+  // and see BIST one cycle longer, so that no beat is taken in the cycle in
+  // which bist_done_pulse clears their state.
+  assign stream_hold = bist_hold || bist_active || bist_done_pulse;
 
   // CANDIDATES
   cand_gen candidates (

@@ -5,6 +5,7 @@ module mbist (
   input  logic         axi_rst,
   input  logic         bist_toggle,
   input  logic         idle,
+  output logic         bist_hold,          // a command waits for its decision
   output logic         bist_active,
   output logic         bist_done_pulse,
   output logic         bist_refused_pulse,
@@ -77,22 +78,22 @@ module mbist (
   assign small_range = address[7:6] == 2'b00;
   assign sequence_end = address_done && last_address && element == 3'd5;
 
+  // DECISION
+  // The command is decided on the edge after it arrives. Every stream ready
+  // is low in the cycle before that edge, so no beat is taken on it, and idle
+  // counts the beats taken on the edge before. A command while BIST runs is
+  // ignored, and one that a core reset meets before its decision is refused.
+  assign bist_hold = start;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_active <= 1'b0;
       running <= 1'b0;
-      bist_refused_pulse <= 1'b0;
     end
     else begin
-      bist_refused_pulse <= 1'b0;
-      if (start && !bist_active) begin
-        if (idle) begin
-          bist_active <= 1'b1;
-          running <= 1'b1;
-        end
-        else begin
-          bist_refused_pulse <= 1'b1;
-        end
+      if (start && !bist_active && idle) begin
+        bist_active <= 1'b1;
+        running <= 1'b1;
       end
       if (running && sequence_end)
         running <= 1'b0;
@@ -224,14 +225,24 @@ module mbist (
   end
 
   // RESULT
+  // The result and the refusal pulse take the register reset only, so that
+  // a core reset keeps the last run's result and a refusal on the edge where
+  // a core reset starts to act still reaches STATUS. The end pulse takes no
+  // reset: it follows finish_compare, which the core reset clears, so a run
+  // that ends on that edge still sets BIST_DONE, and a register reset alone
+  // never cuts the pulse that clears the streams after a run.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    bist_done_pulse <= finish_compare;
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rst) begin
       bist_fail <= '0;
-      bist_done_pulse <= 1'b0;
+      bist_refused_pulse <= 1'b0;
     end
     else begin
-      bist_done_pulse <= finish_compare;
-      if (start && !bist_active && idle) begin
+      bist_refused_pulse <= start && !bist_active && (rst || !idle);
+      if (start && !bist_active && idle && !rst) begin
         bist_fail <= '0;
       end
       else begin

@@ -103,7 +103,6 @@ module nbr_ring (
       sync_wait <= 1'b1;
       ring_avail <= 1'b0;
       holding <= 1'b0;
-      ring_error_pulse <= 1'b0;
     end else begin
       fill_full <= fill_full_next;
       held_busy <= held_busy_next;
@@ -127,10 +126,15 @@ module nbr_ring (
       end
 
       holding <= fill_full_next || accept || (in_valid && !in_last && !drop_now) || (beat_count != 4'd0 && !frame_drop);
-
-      // A short or long ring is dropped and flagged like a header mismatch.
-      ring_error_pulse <= frame_bad || (take && (fill_pos != take_pos));
     end
+  end
+
+  // A short or long ring is dropped and flagged like a header mismatch. The
+  // pulse takes no core reset, so that a ring whose last beat is taken on
+  // the edge where a core reset starts to act still sets RING_ERROR; in_valid
+  // and take are cleared by that reset, so the pulse ends one cycle later.
+  always_ff @(posedge clk) begin
+    ring_error_pulse <= frame_bad || (take && (fill_pos != take_pos));
   end
 
   // FILL BUFFER

@@ -19,7 +19,7 @@ module concealer_tb;
   localparam logic [11:0] ADDR_BUSY_CYCLES = 12'h010;
   localparam logic [11:0] ADDR_LANES = 12'h014;
   localparam logic [11:0] ADDR_ID = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'hC0CE_0102;   // block code, release 1.2
+  localparam logic [31:0] ID_VALUE = 32'hC0CE_0103;   // block code, release 1.3
 
   // STATUS BITS
   localparam int BUSY = 0;

@@ -92,7 +92,10 @@ if {$needed} {
     set old [instance_states]
     global_route -start_incremental
     delay_late_captures
-    repair_design
+    # Slew is repaired to 3% under the limit on the extracted wires: release
+    # 1.1's routed block read 318.1 ps at SS against 320 ps on a net that the
+    # estimates before routing had put at 233.6 ps (run 025).
+    repair_design -slew_margin 3
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     set eco_skew_setup $eco_skew_retry
