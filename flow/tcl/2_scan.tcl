@@ -99,9 +99,19 @@ foreach inst [$block getInsts] {
     incr gates
 }
 
-# Tie cells left without a load are removed.
+# Tie cells left without a load are removed, except the pairs of the ID
+# release field, whose unused cell is there for a metal change. Those take
+# the RVT master, so that the tie repair of placement, which works on the
+# LVT masters, leaves each pair in one place.
+set release_ties 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match "registers.release_field*" [$inst getName]]} {
+        set master [$db findMaster [string map {_75t_L _75t_R} [[$inst getMaster] getName]]]
+        $inst swapMaster $master
+        incr release_ties
         continue
     }
     set output_net [[lindex [$inst getITerms] 0] getNet]
@@ -114,6 +124,10 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
     }
+}
+
+if {$release_ties != 32} {
+    error "scan: $release_ties tie cells in the ID release field, expected 32"
 }
 
 set report [open $flow_build/02_scan.rpt w]
