@@ -15,6 +15,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# RELEASE FIELD TIE PAIRS
+# The unused tie cell of each ID release-field bit has no load, so global
+# placement leaves it anywhere. It is set on the cell in use, and the
+# legalization after the tree puts it beside that cell, ready for a metal
+# change of the field.
+for {set bit 0} {$bit < 16} {incr bit} {
+    set pair {}
+    foreach kind {high low} {
+        set inst [$block findInst "registers.release_field\\\[$bit\\\].tie.tie_$kind"]
+        if {$inst eq "NULL"} {
+            error "cts: no tie_$kind cell for release field bit $bit"
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                set loads [expr {[$iterm getNet] eq "NULL" ? 0 : [llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
+        lappend pair [list $loads $inst]
+    }
+    lassign [lsort -integer -decreasing -index 0 $pair] used spare
+    if {[lindex $used 0] == 0 || [lindex $spare 0] != 0} {
+        error "cts: release field bit $bit needs one tie cell in use and one spare"
+    }
+    lassign [[lindex $used 1] getLocation] x y
+    [lindex $spare 1] setLocation $x $y
+}
+
 # Clock buffers and gates are SLVT. In LVT the same tree measured 377 ps mean
 # and 421 ps latest at the slow corner, against the 350 ps limit, since the
 # clock crosses about 440 um from the south-west pin to the farthest flops.
