@@ -305,6 +305,11 @@ class CaseBuilder:
         ring_bx, ring_by = plan.ring_position or (bx, by)
         self.ring += cm.encode_ring(ring_bx, ring_by, restart, ring)
 
+    def short_ring(self, bx, by):
+        """A header with restart and one sample beat that carries nbr_last, so the ring ends on its second beat."""
+        beats = cm.encode_ring(bx, by, 1, self.scene.ring(bx, by, self.rng))
+        self.ring += [beats[0], (beats[1][0], 1)]
+
     def malformed_descriptor(self):
         """Beat numbers 0, 1, 1, 3, so the third beat is out of order and the fourth ends the frame."""
         good = cm.encode_descriptor(cm.Descriptor(5, 3, new_run=1))
@@ -477,13 +482,16 @@ def case_weights():
 
 
 def case_core_reset():
-    """Six restarts, each a new run, the first five cut short by a core reset."""
+    """Six restarts, each a new run, the first five cut short by a core reset, then a ring that ends early."""
     case = CaseBuilder("core_reset", Scene(16), 116)
     places = [(1, 2), (3, 8), (2, 12), (4, 1), (0, 5), (5, 9)]
     for by, bx in places:
         case.segment(bias=0x21, bias_write=0x21 if not case.segments else None)
         case.run(by, bx, natural_run(3))
         case.close()
+    case.segment(after=None)
+    case.short_ring(9, 5)
+    case.close()
     return case
 
 

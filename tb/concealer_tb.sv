@@ -370,14 +370,21 @@ module concealer_tb;
   int axi_low_edges = 0;
   int axi_high_edges = 0;
 
+  longint reset_fall_cycle = 0;            // E1, the first clk edge that sampled rst_n low
+  longint reset_rise_cycle = -1;           // R1, the first that sampled it high
+
   always @(posedge clk) begin
     if (core_quiet && (desc_ready || nbr_ready || fill_ready || out_valid))
       fail($sformatf("core reset: desc_ready %b nbr_ready %b fill_ready %b out_valid %b", desc_ready, nbr_ready,
                      fill_ready, out_valid));
     if (!rst_n) begin
+      if (rst_low_edges == 0)
+        reset_fall_cycle = cycle;
       rst_low_edges++;
       rst_high_edges = 0;
     end else begin
+      if (rst_high_edges == 0)
+        reset_rise_cycle = cycle;
       rst_high_edges++;
       rst_low_edges = 0;
     end
@@ -410,6 +417,8 @@ module concealer_tb;
   longint axi_release_edge = -1;           // first edge that sampled axi_rst_n high after a reset
   longint read_edge = -1;                  // last read address transfer
   longint write_edge = -1;                 // last write with address and data on one edge
+  longint read_cycle = -1;                 // the same two transfers counted in clk cycles
+  longint write_cycle = -1;
   bit read_in_core_reset = 1'b0;           // rst_n was low at that read transfer
   bit axi_rst_n_before = 1'b0;
 
@@ -420,10 +429,33 @@ module concealer_tb;
     axi_rst_n_before = axi_rst_n;
     if (s_axi_arvalid && s_axi_arready) begin
       read_edge = axi_cycle;
+      read_cycle = cycle;
       read_in_core_reset = !rst_n;
     end
-    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
       write_edge = axi_cycle;
+      write_cycle = cycle;
+    end
+  end
+
+  // STREAM TRANSFER EDGES
+  // Last transfer on each input port and of a trailer, in clk cycles.
+  localparam int PORT_DESC = 0;
+  localparam int PORT_RING = 1;
+  localparam int PORT_FILL = 2;
+  string port_names [3] = '{"descriptor", "ring", "fill"};
+  longint taken_cycle [3] = '{-1, -1, -1};
+  longint trailer_taken_cycle = -1;
+
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready)
+      taken_cycle[PORT_DESC] = cycle;
+    if (nbr_valid && nbr_ready)
+      taken_cycle[PORT_RING] = cycle;
+    if (fill_valid && fill_ready)
+      taken_cycle[PORT_FILL] = cycle;
+    if (out_valid && out_ready && out_last)
+      trailer_taken_cycle = cycle;
   end
 
   // Any stream ready seen since the flag was last cleared, for the BIST checks.
@@ -821,6 +853,120 @@ module concealer_tb;
       fail($sformatf("%s: BIST_REFUSED set (STATUS %h)", what, status));
   endtask
 
+  // Poll STATUS after a start command until the BIST has ended or the command was refused. A refused
+  // command must leave no run behind it. first_running is the clk cycle of the first read that saw
+  // BIST_RUNNING.
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_RAN = 1;
+  localparam int OUTCOME_REFUSED = 2;
+
+  task automatic bist_outcome(input string what, output int outcome, output longint first_running);
+    logic [31:0] status;
+    longint started = cycle;
+    bit running = 1'b0;
+    bit ready_before;
+    outcome = OUTCOME_NONE;
+    first_running = -1;
+    forever begin
+      ready_before = ready_seen;
+      status_read(status);
+      if (status[BIST_RUNNING] && running && ready_before)
+        fail($sformatf("%s: a stream ready was high while BIST ran", what));
+      running = status[BIST_RUNNING];
+      if (running) begin
+        ready_seen = 1'b0;
+        if (first_running < 0)
+          first_running = read_cycle;
+      end
+      if (status[BIST_DONE] || status[BIST_REFUSED])
+        break;
+      if (cycle - started > 20000) begin
+        fail($sformatf("%s: neither BIST_DONE nor BIST_REFUSED within 20000 cycles (STATUS %h)", what, status));
+        return;
+      end
+      repeat (12) @(posedge clk);
+    end
+    if (status[BIST_DONE] && status[BIST_REFUSED]) begin
+      fail($sformatf("%s: BIST_DONE and BIST_REFUSED both set (STATUS %h)", what, status));
+    end else if (status[BIST_DONE]) begin
+      outcome = OUTCOME_RAN;
+      if (first_running < 0)
+        fail($sformatf("%s: BIST_RUNNING never read as 1", what));
+    end else begin
+      outcome = OUTCOME_REFUSED;
+      if (first_running >= 0)
+        fail($sformatf("%s: BIST_REFUSED after BIST_RUNNING was read (STATUS %h)", what, status));
+      repeat (100) @(posedge clk);
+      reg_expect(ADDR_STATUS, 32'h1 << BIST_REFUSED, $sformatf("%s: STATUS after the refusal", what),
+                 (32'h1 << BIST_RUNNING) | (32'h1 << BIST_DONE) | (32'h1 << BIST_REFUSED));
+    end
+  endtask
+
+  function automatic string expected_name(input int outcome);
+    return outcome == OUTCOME_REFUSED ? "refused" : "run";
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_RAN: return "ran the BIST";
+      OUTCOME_REFUSED: return "was refused";
+      default: return "had no outcome";
+    endcase
+  endfunction
+
+  // Return on the falling clk edge at which the write channel holds both valids and both readies, with the
+  // number of clk edges to the axi_clk edge that takes the write.
+  task automatic write_armed(output int edges);
+    do
+      @(negedge clk);
+    while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready));
+    edges = axi_clk ? 2 : 1;
+  endtask
+
+  // The source of the port drives its next beat from the next clk edge on.
+  task automatic offer_beat(input int port);
+    case (port)
+      PORT_DESC: desc_end = desc_pos + 1;
+      PORT_RING: ring_end = ring_pos + 1;
+      default: fill_end = fill_pos + 1;
+    endcase
+  endtask
+
+  task automatic close_streams();
+    desc_end = desc_pos;
+    ring_end = ring_pos;
+    fill_end = fill_pos;
+  endtask
+
+  // Like wait_output, but a block that does not come out is an error of the step and not the end of the run.
+  // The wait also ends at the first mismatch, so that one broken step does not use up the error limit.
+  task automatic output_within(input string what, input int segment, input int limit, output bit done);
+    longint started = cycle;
+    int errors_before = errors;
+    done = 1'b0;
+    while (out_pos < seg_out_end[segment]) begin
+      @(posedge clk);
+      if (errors != errors_before)
+        return;
+      if (cycle - started > limit) begin
+        fail($sformatf("%s: %0d of %0d output beats in %0d cycles, waiting for %s", what,
+                       out_pos - seg_out_start[segment], seg_out_end[segment] - seg_out_start[segment], limit,
+                       beat_name(out_pos)));
+        return;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  // A stuck core is brought back by a core reset and the segment sent again from its restart.
+  task automatic recover(input string what, input int segment);
+    $display("%s: core reset to recover, segment %0d sent again", what, segment);
+    sink_held = 1'b1;
+    core_reset(segment, RESET_CLK_CYCLES);
+    wait_output(segment);
+    reg_write(ADDR_STATUS, 32'h3C);
+  endtask
+
   // TESTS
 
   task automatic test_smoke();
@@ -969,6 +1115,122 @@ module concealer_tb;
     // Beats and frames dropped while a stream waits for its restart are not errors
     reg_expect(ADDR_STATUS, 32'h0, "core_reset: DESC_ERROR or RING_ERROR after discarded frames",
                (32'h1 << DESC_ERROR) | (32'h1 << RING_ERROR));
+
+    // BIST start on edges R2 and R2+2 with the streams quiet, and on R2+2 after a beat on R2+1
+    bist_after_reset(-1, 0);
+    bist_after_reset(-1, 2);
+    bist_after_reset(PORT_FILL, 2);
+
+    // Events on E2, the last edge on which a beat can move
+    trailer_on_second_edge();
+    short_ring_on_second_edge();
+
+    // The streams restart after the resets
+    point_at(5);
+    open_segment(5);
+    wait_output(5);
+    expect_idle("core_reset: restart after the events on E2");
+  endtask
+
+  // rst_n falls in the clk cycle after an axi_clk edge, so that E1 is not an axi_clk edge and R2 is. The write
+  // is presented two axi_clk cycles ahead of the edge that should take it. The last run is sent again when a
+  // beat was offered.
+  task automatic bist_after_reset(input int port, input int write_offset);
+    string edge_name = write_offset == 0 ? "R2" : $sformatf("R2+%0d", write_offset);
+    string what = port < 0 ? $sformatf("core_reset: BIST start on edge %s with the streams quiet", edge_name)
+                           : $sformatf("core_reset: BIST start on edge %s after a %s beat on R2+1", edge_name,
+                                       port_names[port]);
+    int outcome;
+    int expected = port < 0 ? OUTCOME_RAN : OUTCOME_REFUSED;
+    longint first_running;
+    bit done;
+    taken_cycle[PORT_DESC] = -1;
+    taken_cycle[PORT_RING] = -1;
+    taken_cycle[PORT_FILL] = -1;
+    @(posedge axi_clk);
+    fork
+      core_reset(5, RESET_CLK_CYCLES, 1'b0);
+      begin
+        wait (!rst_n);
+        repeat (2 + write_offset / 2) @(posedge axi_clk);
+        if (port >= 0)
+          offer_beat(port);
+        reg_write(ADDR_CONTROL, 32'h1);
+      end
+    join
+    if (write_cycle != reset_rise_cycle + 1 + write_offset)
+      fail($sformatf("%s: the write was taken %0d clk edges after R2", what, write_cycle - reset_rise_cycle - 1));
+    for (int index = 0; index < 3; index++)
+      if (index != port && taken_cycle[index] >= 0)
+        fail($sformatf("%s: a %s beat was taken", what, port_names[index]));
+    if (port >= 0 && taken_cycle[port] != reset_rise_cycle + 2)
+      fail($sformatf("%s: the beat was taken %0d clk edges after R2, expected 1", what,
+                     taken_cycle[port] - reset_rise_cycle - 1));
+    bist_outcome(what, outcome, first_running);
+    if (outcome != OUTCOME_NONE && outcome != expected)
+      fail($sformatf("%s: the command %s, expected it to be %s", what, outcome_name(outcome), expected_name(expected)));
+    $display("%s: the command %s (cycle %0d)", what, outcome_name(outcome), cycle);
+    if (port >= 0) begin
+      open_segment_ends(5);
+      output_within(what, 5, 20000, done);
+      if (!done)
+        recover(what, 5);
+    end
+    reg_write(ADDR_STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_REFUSED));
+    reg_expect(ADDR_STATUS, 32'h0, $sformatf("%s: STATUS after clearing", what), STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
+  endtask
+
+  // The trailer of the first block of the last run waits for out_ready, which rises with rst_n falling, so
+  // that the trailer is taken on E2 and the two blocks behind it are dropped.
+  task automatic trailer_on_second_edge();
+    string what = "core_reset: trailer taken on E2";
+    logic [31:0] count_before;
+    int held_cycles = 0;
+    point_at(5);
+    stall_from = seg_out_start[5] + BLOCK_BEATS - 1;
+    open_segment(5);
+    wait_until({what, ": first block up to its trailer"}, 30000, out_pos, stall_from);
+    while (held_cycles < 16) begin
+      @(posedge clk);
+      held_cycles = out_valid && out_last ? held_cycles + 1 : 0;
+      if (cycle - last_beat_cycle > STALL_LIMIT)
+        stop($sformatf("%s: the trailer was not offered", what));
+    end
+    reg_read(ADDR_BLOCK_COUNT, count_before);
+    @(posedge clk);
+    fork
+      core_reset(6, RESET_CLK_CYCLES, 1'b0);
+      begin
+        @(negedge clk);
+        stall_from = -1;
+      end
+    join
+    if (trailer_taken_cycle != reset_fall_cycle + 1)
+      fail($sformatf("%s: the trailer was taken on edge E%0d", what, trailer_taken_cycle - reset_fall_cycle + 1));
+    reg_expect(ADDR_BLOCK_COUNT, count_before + 1, what);
+    $display("%s: trailer taken on edge E%0d, BLOCK_COUNT %0d before it (cycle %0d)", what,
+             trailer_taken_cycle - reset_fall_cycle + 1, count_before, cycle);
+  endtask
+
+  // A ring header with restart, then a beat with nbr_last that is taken on E2
+  task automatic short_ring_on_second_edge();
+    string what = "core_reset: ring ending on its second beat on E2";
+    reg_expect(ADDR_STATUS, 32'h0, {what, ": RING_ERROR before the ring"}, 32'h1 << RING_ERROR);
+    offer_beat(PORT_RING);
+    wait_until({what, ": header"}, 1000, ring_pos, seg_ring_start[6] + 1);
+    settle();
+    fork
+      core_reset(-1, RESET_CLK_CYCLES);
+      begin
+        @(negedge clk);
+        offer_beat(PORT_RING);
+      end
+    join
+    if (ring_pos != seg_ring_end[6] || taken_cycle[PORT_RING] != reset_fall_cycle + 1)
+      fail($sformatf("%s: the last beat was taken on edge E%0d", what, taken_cycle[PORT_RING] - reset_fall_cycle + 1));
+    reg_expect(ADDR_STATUS, 32'h1 << RING_ERROR, what, 32'h1 << RING_ERROR);
+    reg_write(ADDR_STATUS, 32'h1 << RING_ERROR);
+    $display("%s: last beat taken on edge E%0d (cycle %0d)", what, taken_cycle[PORT_RING] - reset_fall_cycle + 1, cycle);
   endtask
 
   task automatic test_reg_reset();
@@ -1098,6 +1360,37 @@ module concealer_tb;
     bist_run("toggle_resets: BIST after the resets", status, cycles);
     if (status[28:16] !== 13'h0)
       fail($sformatf("toggle_resets: BIST_FAIL %b", status[28:16]));
+
+    // A core reset whose E2 is the clk edge on which a start command reaches the core
+    reg_write(ADDR_STATUS, 32'h1 << BIST_DONE);
+    start_met_by_reset();
+    bist_run("toggle_resets: BIST after a refusal by a core reset", status, cycles);
+  endtask
+
+  // The write is taken on axi_clk edge N and rst_n falls just before it, so that E1 is N and E2 is N+1.
+  task automatic start_met_by_reset();
+    string what = "toggle_resets: start command reaching the core on E2";
+    int edges;
+    int outcome;
+    longint first_running;
+    fork
+      reg_write(ADDR_CONTROL, 32'h1);
+      begin
+        write_armed(edges);
+        if (edges < 2)
+          stop($sformatf("%s: the write was seen %0d clk edge ahead, too late for the reset", what, edges));
+        repeat (edges - 2) @(negedge clk);
+        core_reset(-1, RESET_CLK_CYCLES);
+      end
+    join
+    if (write_cycle != reset_fall_cycle)
+      fail($sformatf("%s: the write was taken %0d clk edges after E1, expected on E1", what,
+                     write_cycle - reset_fall_cycle));
+    bist_outcome(what, outcome, first_running);
+    if (outcome == OUTCOME_RAN)
+      fail($sformatf("%s: the command ran the BIST, expected it to be refused", what));
+    $display("%s: the command %s (cycle %0d)", what, outcome_name(outcome), cycle);
+    reg_write(ADDR_STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_REFUSED));
   endtask
 
   task automatic test_registers();
@@ -1282,6 +1575,73 @@ module concealer_tb;
     open_segment(0);
     wait_output(0);
     expect_idle("bist: run after the refused starts", (seg_out_end[0] + seg_out_end[1]) / BLOCK_BEATS);
+
+    // Start command against the first beat of a run on the edges around its arrival
+    // N is the axi_clk edge that takes the write. The first run is sent again after each command.
+    bist_race(PORT_FILL, 0);
+    bist_race(PORT_FILL, 1);
+    bist_race(PORT_FILL, 2);
+    bist_race(PORT_DESC, 1);
+    bist_race(PORT_DESC, 2);
+    bist_race(PORT_RING, 1);
+    bist_race(PORT_RING, 2);
+  endtask
+
+  // A beat taken on N or N+1, when the command reaches the core, makes the core busy, so the command is
+  // refused. A beat offered later must wait until the BIST has ended. Either way the run comes out whole.
+  task automatic bist_race(input int port, input int offset);
+    string what = $sformatf("bist: %s beat offered for edge N+%0d", port_names[port], offset);
+    int edges;
+    int outcome;
+    int expected;
+    longint first_running;
+    longint taken;
+    bit done;
+
+    // Idle core, every valid low
+    point_at(0);
+    close_streams();
+    out_end = seg_out_end[0];
+    taken_cycle[port] = -1;
+    settle();
+
+    fork
+      reg_write(ADDR_CONTROL, 32'h1);
+      begin
+        write_armed(edges);
+        if (edges + offset < 2)
+          stop($sformatf("%s: the write was seen %0d clk edges ahead, too late to offer the beat", what, edges));
+        repeat (edges + offset - 2) @(negedge clk);
+        offer_beat(port);
+      end
+    join
+    bist_outcome(what, outcome, first_running);
+
+    // A beat held back by the command is taken as soon as the BIST has ended
+    for (int wait_cycles = 0; wait_cycles < 200 && taken_cycle[port] < 0; wait_cycles++)
+      @(posedge clk);
+    taken = taken_cycle[port] < 0 ? -1 : taken_cycle[port] - write_cycle;
+    if (taken < 0) begin
+      fail($sformatf("%s: the beat was not taken (the command %s)", what, outcome_name(outcome)));
+    end else begin
+      expected = taken <= 1 ? OUTCOME_REFUSED : OUTCOME_RAN;
+      if (offset <= 1 && taken != offset)
+        fail($sformatf("%s: the beat was taken on edge N+%0d", what, taken));
+      if (outcome != OUTCOME_NONE && outcome != expected)
+        fail($sformatf("%s: the beat was taken on edge N+%0d and the command %s, expected it to be %s", what,
+                       taken, outcome_name(outcome), expected_name(expected)));
+      else if (outcome == OUTCOME_RAN && taken_cycle[port] <= first_running)
+        fail($sformatf("%s: the beat was taken on edge N+%0d, before BIST_RUNNING was read", what, taken));
+    end
+    $display("%s: taken on edge N+%0d, the command %s (cycle %0d)", what, taken, outcome_name(outcome), cycle);
+
+    // The run after the command
+    open_segment_ends(0);
+    output_within(what, 0, 20000, done);
+    if (!done)
+      recover(what, 0);
+    reg_write(ADDR_STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_REFUSED));
+    expect_idle(what);
   endtask
 
   task automatic bist_refused_held(input string what, input int fill_target);
@@ -1315,6 +1675,22 @@ module concealer_tb;
     $display("bist_fault: stuck bit in '%s', BIST_FAIL %b", memory, status[28:16]);
     if (status[28:16] !== 13'h1 << fail_bit)
       fail($sformatf("bist_fault: BIST_FAIL %b, expected bit %0d alone", status[28:16], fail_bit));
+
+    // The result is kept through a core reset and through writes to STATUS
+    core_reset(-1, RESET_CLK_CYCLES);
+    reg_expect(ADDR_STATUS, 32'h1 << (16 + fail_bit), "bist_fault: BIST_FAIL after a core reset alone", 32'h1FFF_0000);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h1 << (16 + fail_bit), "bist_fault: BIST_FAIL after writing ones to STATUS",
+               32'h1FFF_0000);
+
+    // A register reset alone clears it
+    reg_write(ADDR_STATUS, 32'h1 << BIST_DONE);
+    bist_run("bist_fault: second run", status, cycles);
+    if (status[28:16] !== 13'h1 << fail_bit)
+      fail($sformatf("bist_fault: BIST_FAIL %b in the second run, expected bit %0d alone", status[28:16], fail_bit));
+    axi_reset(RESET_AXI_CYCLES);
+    @(posedge axi_clk);
+    reg_expect(ADDR_STATUS, 32'h0, "bist_fault: STATUS after a register reset alone", STATUS_DEFINED & ~(32'h1 << SYNC_WAIT));
   endtask
 
   // MAIN
