@@ -558,8 +558,8 @@ Identification
 --------------
 
 From release 1.2 the register file has ``ID`` at 0x018 (interface note,
-Identification). It reads 0xC0CE0102 in release 1.2: the block code 0xC0CE
-and the release 1.2. A driver reads it first and selects its handling by
+Identification). It reads 0xC0CE0103 in release 1.3: the block code 0xC0CE
+and the release 1.3. A driver reads it first and selects its handling by
 the release field, since releases 1.0 and 1.1 have the same register map
 and reset values and read 0 at 0x018.
 
@@ -652,10 +652,16 @@ command, in functional mode:
   is low. A run took 2,580 ``clk`` cycles on run 025's final netlist
   (own checks).
 - At the end ``STATUS.BIST_DONE`` is set, and ``STATUS.BIST_FAIL``
-  (bits 28:16) holds one bit a macro. Both sticky bits are cleared by
-  writing 1.
+  (bits 28:16) holds one bit a macro. ``BIST_DONE`` is cleared by
+  writing 1. ``BIST_FAIL`` holds the last run's result until the next run
+  or a register reset, and writes leave it.
 - BIST leaves the window slots empty, so the next descriptor starts a run
   and the fabric sends its slices afresh.
+- A core reset during a run, or one that starts to act after the command
+  reaches the core, can end the command with neither ``BIST_DONE`` nor
+  ``BIST_REFUSED`` (interface note, Memory BIST). A driver that resets the
+  core then issues the command again, and bounds its wait for either bit
+  by 2,600 ``clk`` cycles.
 
 Power
 -----
@@ -1002,8 +1008,8 @@ estimates:
   typical macro view.
 - The macros have no power model beyond their Liberty tables. ``signoff``
   adds 2.5 mW to each 256x64 bank and 1.0 mW to each other macro, 25 mW in
-  all, and the analysis at 1.25 times peak power uses these figures in
-  place of the Liberty power. Power and both IR figures are therefore
+  all, to their Liberty power, and ``make ir-peak`` does the same by
+  default at 1.25 times peak power. Power and both IR figures are therefore
   estimates.
 - The workload's activity comes from a simulation without cell delays, so
   glitch power is left out.

@@ -328,8 +328,9 @@ wait for ever. A run starting at block
 before its first block can start, and every later block ``b`` of the run
 needs slice ``b+1``. The fabric sends no slice beyond ``bx_last+1`` for a
 run whose last block is ``bx_last``, and starts the next run's slices
-after it. The concealer holds four slices of each reference and takes a
-new slice when a slot is free. ``fill_ready`` stays low otherwise.
+after it. The concealer holds four slices of each reference. When no slot
+of its reference is free, the port takes at most the slice's first two
+beats and then holds ``fill_ready`` low until a slot is free.
 
 Concealed output
 ----------------
@@ -357,21 +358,24 @@ with ``out_last``.
    * - bits
      - field
    * - ``[7:0]``, ``[15:8]``
-     - ``bx``, ``by``
+     - ``bx``, ``by`` of the block's descriptor
    * - ``[16]``
      - chosen vector of reference 0 is valid
    * - ``[27:17]``, ``[38:28]``
-     - chosen vector of reference 0, horizontal and vertical, 11-bit two's complement
+     - chosen vector of reference 0, horizontal and vertical, 11-bit two's
+       complement, 0 when its valid bit is 0
    * - ``[39]``
      - chosen vector of reference 1 is valid
    * - ``[50:40]``, ``[61:51]``
-     - chosen vector of reference 1
+     - chosen vector of reference 1, 0 when its valid bit is 0
    * - ``[77:62]``
      - best cost
    * - ``[79:78]``
      - reserved
 
-Blocks leave in the order of their descriptors.
+Blocks leave in the order of their descriptors. With the output ready, a
+block's first beat leaves within 1,600 ``clk`` cycles of the later of its
+last input and the trailer of the block before.
 
 Block processing
 ----------------
@@ -425,7 +429,8 @@ Selection and weights
 
 Valid candidates are ranked by cost, ties to the lower slot. The first
 ``n = min(4, count)`` are the block's hypotheses. ``bias`` is the value of
-the ``BIAS`` register that the block sampled when it started (at least 1).
+the ``BIAS`` register that the block took at its start (Registers), at
+least 1.
 For each hypothesis, with ``d = cost + bias``:
 
 - ``rcp = floor(2**24 / d)``
@@ -511,10 +516,10 @@ Registers
 ---------
 
 The register file is an AXI4-Lite slave on ``axi_clk`` with a 12-bit
-byte address. It accepts a write when the address and the data are both
-valid and takes one access at a time. Every response is OKAY. Addresses
-not listed read 0 and ignore writes. ``s_axi_wstrb`` is ignored: every
-write is a whole word.
+byte address. Address bits ``[1:0]`` are ignored. It accepts a write when
+the address and the data are both valid and takes one access at a time.
+Every response is OKAY. Addresses not listed read 0 and ignore writes.
+``s_axi_wstrb`` is ignored: every write is a whole word.
 
 .. list-table::
    :header-rows: 1
@@ -594,10 +599,18 @@ write is a whole word.
      - BIST_FAIL
      - one bit a macro, 1 = failed in the last BIST run: ``[23:16]`` banks 0 to 7
        (0 to 3 reference 0), ``[26:24]`` accumulators 0 to 2, ``[27]`` vector
-       store, ``[28]`` cost store
+       store, ``[28]`` cost store. It is kept through a core reset and
+       cleared by a register reset, and writes leave it.
+
+A block starts once its descriptor, ring and slices are held and the
+engines are free, within 40 ``clk`` cycles of the later of its last input
+and the trailer of the block before. It takes ``BIAS`` then, and is in
+flight until at most 4 cycles after its trailer is sent. ``BUSY_CYCLES``
+counts these cycles and ``STATUS.BUSY`` shows them.
 
 Core counters and status bits are read as they stand at the ``axi_clk``
-edge of the read. Sticky bits are kept in the core. A status event and a
+edge that accepts the read address. An event at a port reaches them within
+6 ``clk`` cycles. Sticky bits are kept in the core. A status event and a
 clear of the same bit in one cycle leave the bit set.
 
 A write and a read of one register presented in the same ``axi_clk``
@@ -623,13 +636,28 @@ Memory BIST
 
 A BIST start command starts March C- on all 13 macros at once, with
 all-zero and all-one words: up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-down(r1,w0); up(r0). The run takes about 2,600 ``clk`` cycles. The command
-is refused, and sets ``BIST_REFUSED``, unless the core is idle: no block
-in flight, no output beat waiting, and no descriptor, ring or fill slice,
-whole or partial, accepted for a block that has not started. A command
-while BIST runs is ignored. While BIST runs every stream ready is low.
-BIST leaves the window slots empty, so the next descriptor is taken as a
-new run, and the fabric must send that run's slices afresh.
+down(r1,w0); up(r0). The command reaches the core on the first ``clk``
+edge after the handshake of its write and is decided on the next edge.
+Every stream ready is low between these two edges. The command is refused,
+and sets ``BIST_REFUSED``, unless the core is idle: no block in flight, no
+output beat waiting, and no descriptor, ring or fill slice, whole or
+partial, accepted for a block that has not started. A descriptor, ring or
+fill beat taken before the decision therefore refuses the command, and the
+beat is kept and its block processed. A command while BIST runs is
+ignored.
+
+While BIST runs every stream ready is low. At the end of the run
+``BIST_DONE`` is set, and the streams take beats again within 2,600
+``clk`` cycles of the command's handshake. ``BIST_FAIL`` is cleared when a
+run starts. BIST leaves the window slots empty, so the next descriptor is
+taken as a new run, and the fabric must send that run's slices afresh.
+
+A core reset refuses a command that waits for its decision, and sets
+``BIST_REFUSED``, when the second ``clk`` edge that samples ``rst_n`` low
+is the edge at which the command reaches the core. A command that reaches
+the core later in the reset is lost and sets no bit. A run that a core
+reset cuts ends without ``BIST_DONE``, unless it ended on that second edge.
+``BIST_FAIL`` then holds what the run found before the reset.
 
 Resets
 ------
@@ -668,14 +696,20 @@ After a core reset, each input port takes its next beat as the first beat
 of a frame, so the SoC must restart its streams at frame starts. Each
 stream then discards whole frames until one that carries ``restart``: a
 descriptor whose beat 0 has it, a ring whose header has it, a slice of
-each reference whose first beat has it. ``STATUS.SYNC_WAIT`` is high
-while any stream discards. The SoC sets ``restart`` on the first
-descriptor, ring and slices of both references of the block from which it
-restarts, which must start a run. While a stream is in step, ``restart``
-marks a new run in a descriptor and is otherwise ignored.
+each reference whose first beat has it (each reference leaves its wait at
+its own restart slice). Frames discarded in this wait set no error bit.
+The SoC sets ``restart`` on the first descriptor, ring and slices of both
+references of the block from which it restarts, which must start a run.
+While a stream is in step, ``restart`` marks a new run in a descriptor and
+is otherwise ignored.
 
-A descriptor beat with a beat number other than 0 is discarded while the
-descriptor port waits for a frame start.
+While the descriptor port waits for its restart descriptor, a beat
+numbered other than 0 is discarded alone.
+
+``STATUS.SYNC_WAIT`` reads 0 while a core reset acts and 1 within 6
+``clk`` cycles after it ends. It falls once the restart descriptor's last
+beat and the first beats of the restart ring and of both restart slices
+have been taken.
 
 Requests that meet
 ------------------
@@ -698,6 +732,13 @@ Requests that meet
      - refused, ``BIST_REFUSED`` set
    * - BIST start while BIST runs
      - ignored
+   * - BIST start and a stream beat
+     - a beat taken before the decision refuses the command, ``BIST_REFUSED``
+       set; the beat is kept and its block processed
+   * - BIST start and a core reset
+     - a command waiting for its decision is refused, ``BIST_REFUSED`` set,
+       and one that reaches the core later in the reset is lost; a run that
+       the reset cuts sets no ``BIST_DONE`` (Memory BIST)
    * - status event and W1C clear of one bit in one cycle
      - the bit stays set
    * - descriptor, ring and fill beats arriving together

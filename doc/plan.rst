@@ -134,9 +134,10 @@ A chroma run is ``LANES + 3`` samples. A 16-column luma row takes
 
 The average of 2.51 passes is the expected larger of the two engines'
 hypothesis counts when four hypotheses are split between two references
-at random. A block whose four hypotheses all come from one reference takes
-up to 4 x 90 + 238 = 598 cycles at eight lanes. The sustained average
-absorbs it. Above eight lanes the rate does not improve, because a luma
+at random. Blocks whose four hypotheses all come from one reference, sent
+back to back, leave on average at most 598 cycles apart at eight lanes
+(4 x 90 + 238) and 778 at seven (4 x 135 + 238). The sustained average
+absorbs them. Above eight lanes the rate does not improve, because a luma
 row still takes two runs and the 238 cycles of matching, gap and fill do
 not shrink. We therefore hold LANES to 7 or 8, and choose between them by
 the synthesized size (see Size).
