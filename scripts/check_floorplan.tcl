@@ -30,6 +30,7 @@ set required_sides {
 set required_utilization 0.54
 set required_clearance 14.0
 set required_halo 2.0
+set required_tie_distance 2.0
 
 # SETTINGS
 if {abs($utilization - $required_utilization) > 0.005} {
@@ -418,6 +419,38 @@ if {$gates == 0} {
     fail "$gate_misses of $gates clock gates do not take SE from scan_en"
 } else {
     pass "$gates clock gates take SE from scan_en"
+}
+
+# RELEASE FIELD TIE PAIRS
+# Each bit of the ID release field has a tie cell of each value, the two
+# side by side from the tree stage on, so that the field can change in metal.
+if {$stage eq "routed"} {
+    set pairs 0
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set centres {}
+        foreach kind {high low} {
+            set inst [$block findInst "registers.release_field\\\[$bit\\\].tie.tie_$kind"]
+            if {$inst eq "NULL"} {
+                fail "release field bit $bit has no tie_$kind cell"
+                continue
+            }
+            set box [$inst getBBox]
+            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+        if {[llength $centres] != 2} {
+            continue
+        }
+        lassign $centres first second
+        set distance [um [expr {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1])}]]
+        if {$distance > $required_tie_distance} {
+            fail [format "release field bit %d: tie cells %.2f um apart, at most %.1f" $bit $distance $required_tie_distance]
+        } else {
+            incr pairs
+        }
+    }
+    if {$pairs == 16} {
+        pass "16 release field tie pairs, each within $required_tie_distance um"
+    }
 }
 
 if {$failures} {
