@@ -17,36 +17,36 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # descriptors, neighbor ring and output
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 340 [get_ports {desc_valid desc_last desc_data[*] nbr_valid nbr_last nbr_data[*] out_ready}]
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports {desc_valid desc_last desc_data[*] nbr_valid nbr_last nbr_data[*] out_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 380 [get_ports {desc_ready nbr_ready fill_ready out_valid out_last out_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports {desc_ready nbr_ready fill_ready out_valid out_last out_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 340 [get_ports {desc_valid desc_last desc_data[*] nbr_valid nbr_last nbr_data[*] out_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {desc_valid desc_last desc_data[*] nbr_valid nbr_last nbr_data[*] out_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 380 [get_ports {desc_ready nbr_ready fill_ready out_valid out_last out_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {desc_ready nbr_ready fill_ready out_valid out_last out_data[*]}]
 
 # reference fill
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 460 [get_ports {fill_valid fill_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 460 [get_ports {fill_valid fill_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {fill_valid fill_data[*]}]
 
 # AXI4-Lite
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -max 840 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -max 840 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -max 840 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -max 840 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # test ports, chain 16 on axi_clk
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 340 [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 380 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -max 340 [get_ports {scan_in[16]}]
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_in[16]}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -max 380 [get_ports {scan_out[16]}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 340 [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_output_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 380 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -max 340 [get_ports {scan_in[16]}]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_in[16]}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -max 380 [get_ports {scan_out[16]}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_out[16]}]
 
 # RESETS
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -max 340 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {output_stage.fifo_entry[3][41]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -max 340 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports axi_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -max 340 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {ring.fill_samples[58][9]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -max 340 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -reference_pin [get_pins {registers.read_data[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports axi_rst_n]
 
 # rst_n and axi_rst_n are asynchronous to the block and are sampled only by
 # the first stage of their own two-flop synchronizer. The wire to that stage
