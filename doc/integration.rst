@@ -15,18 +15,13 @@ and grid in the plan (Concealer plan).
 
 Figures come from full builds, and each names its run and the check that
 made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 028 built release 1.2 from a fresh clone with
-an empty build folder: release 1.1's layout, whose databases equal run
-025's byte for byte, and on it the functional ECO that adds the
-identification register (Identification, below). Its sign-off ended
-SIGNOFF PASS, with a worst setup slack of +13.6 ps at SS and a worst hold
-slack of +7.6 ps at FF, and every own check passed. Its views equal run
-027's, the release 1.2 candidate, byte for byte, and differ from release
-1.1's where Views says. Run 025 was release 1.1 and run 023 release 1.0.
-Sections that quote run 025, run 023, run 020 or run 019 say so; run 028
-gave the same setup and hold slack as run 025 in every mode and corner
-but for a fraction of a picosecond, and the clock insertion below within
-0.8 ps.
+``make own-checks``). Run 029 built release 1.3 through the whole flow
+from its RTL. Its sign-off ended SIGNOFF PASS, with a worst setup slack
+of +2.6 ps at SS and a worst hold slack of +4.6 ps at FF, and every own
+check passed. Its abstract equals release 1.2's byte for byte, and its
+models and mode constraints are those of a new layout (Views). Run 028
+was release 1.2, run 025 release 1.1 and run 023 release 1.0. Sections
+that quote an earlier run say so.
 
 Placement
 ---------
@@ -205,10 +200,10 @@ OCV derate taken off). For balancing with the neighbouring decoder blocks
 we also give the derated figures, which the SoC's own timing will see with
 the same derate.
 
-The clock insertion figures for balancing are those of run 028, release
-1.2 (release 1.1, run 025, differed by 0.8 ps at most):
+The clock insertion figures for balancing are those of run 029, release
+1.3:
 
-.. list-table:: Insertion at the flops, run 028, own checks (routed, extracted)
+.. list-table:: Insertion at the flops, run 029, own checks (routed, extracted)
    :header-rows: 1
    :widths: 12 10 10 22 12 20 14
 
@@ -222,49 +217,50 @@ The clock insertion figures for balancing are those of run 028, release
    * - ``clk``
      - SS
      - 21,736
-     - 254.3 / 290.0 / 322.3
-     - 68.0
-     - 338.4, 71.4
-     - 57.3
+     - 263.7 / 296.3 / 338.6
+     - 74.9
+     - 355.5, 78.6
+     - 53.0
    * - ``clk``
      - TT
      - 21,736
-     - 202.2 / 232.9 / 262.4
-     - 60.2
-     - 275.5, 63.2
-     - 40.8
+     - 213.9 / 238.5 / 277.7
+     - 63.8
+     - 291.6, 67.0
+     - 37.5
    * - ``clk``
      - FF
      - 21,736
-     - 175.4 / 203.3 / 232.5
-     - 57.2
-     - 244.1, 60.0
-     - 32.4
+     - 184.8 / 208.5 / 247.3
+     - 62.5
+     - 259.7, 65.6
+     - 29.7
    * - ``axi_clk``
      - SS
      - 58
-     - 305.5 / 311.1 / 331.3
-     - 25.9
-     - 347.9, 27.2
-     - 20.0
+     - 296.7 / 308.8 / 344.7
+     - 48.0
+     - 361.9, 50.4
+     - 19.6
    * - ``axi_clk``
      - TT
      - 58
-     - 235.2 / 239.9 / 260.8
-     - 25.6
-     - 273.8, 26.9
-     - 14.1
+     - 227.8 / 239.2 / 274.7
+     - 46.9
+     - 288.4, 49.2
+     - 13.6
    * - ``axi_clk``
      - FF
      - 58
-     - 197.5 / 201.9 / 222.7
-     - 25.1
-     - 233.8, 26.4
-     - 12.3
+     - 191.1 / 202.5 / 236.9
+     - 45.8
+     - 248.8, 48.1
+     - 12.9
 
-In run 028 the mean of ``axi_clk`` lies +21.0 ps (SS), +7.0 ps (TT) and
--1.3 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Release 1.0
-(run 023) had ``clk`` at 250.4 to 319.9 ps with 69.5 ps of skew at SS.
+In run 029 the mean of ``axi_clk`` lies +12.5 ps (SS), +0.7 ps (TT) and
+-6.0 ps (FF) from that of ``clk`` (own checks, limit 30 ps). Release 1.2
+(run 028) had ``clk`` at 254.3 to 322.3 ps with 68.0 ps of skew at SS,
+and release 1.0 (run 023) at 250.4 to 319.9 ps with 69.5 ps.
 
 Run 019, an earlier build that also met both limits, is kept for
 comparison:
@@ -445,61 +441,62 @@ effects move a port path away from that reference:
   it added 28 and again left out a clock gate's enable from
   ``fill_valid``, at +19.5 ps in the flow's view.
 
-The margins left at the ports below are run 028's (release 1.2) and run
-025's (release 1.1): the worst port path of each group in ``func``, setup
+The margins left at the ports below are run 029's (release 1.3) and run
+028's (release 1.2): the worst port path of each group in ``func``, setup
 at SS and hold at FF, both read from ``signoff``'s timing tables of that
-mode (run 023's, release 1.0, are in that release's version of this
-note). The register ports moved with the ECO's cone: the outputs' worst setup
-fell by 16.7 ps, and the inputs' worst hold by 3.6 ps, now at the read
-address.
+mode, which give the worst path at each endpoint (run 023's, release 1.0,
+are in that release's version of this note). The fill inputs keep the
+least margin, 2.6 ps at ``fill_data`` into the fill unit's input buffer.
+At FF no endpoint's worst hold path starts at ``out_ready``, so the tables
+give none for it.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - ports
+     - run 029 setup at SS (ps)
+     - run 029 hold at FF (ps)
      - run 028 setup at SS (ps)
      - run 028 hold at FF (ps)
-     - run 025 setup at SS (ps)
-     - run 025 hold at FF (ps)
    * - fill inputs
+     - +2.6 (``fill_data``)
+     - +12.0 (``fill_valid``)
      - +14.2 (``fill_data``)
      - +21.9 (``fill_data``)
-     - +14.3 (``fill_data``)
-     - +22.6 (``fill_data``)
    * - descriptor and ring inputs
+     - +34.5 (``desc_data``)
+     - +21.1 (``desc_data``)
      - +34.7 (``desc_data``)
      - +17.6 (``desc_data``)
-     - +34.8 (``desc_data``)
-     - +18.3 (``desc_data``)
    * - ``out_ready``
+     - +50.0
+     - none in the tables
      - +95.6
      - +22.3
-     - +95.6
-     - +23.0
    * - stream outputs
+     - +29.6 (``out_valid``)
+     - +38.6 (``out_data``)
      - +37.2 (``out_valid``)
      - +41.6 (``out_data``)
-     - +37.2 (``out_valid``)
-     - +40.9 (``out_data``)
    * - register inputs
+     - +284.5 (``s_axi_awvalid``)
+     - +23.1 (``s_axi_bready``)
      - +298.2 (``s_axi_awvalid``)
      - +20.9 (``s_axi_araddr``)
-     - +298.6 (``s_axi_awvalid``)
-     - +24.5 (``s_axi_awaddr``)
    * - register outputs
+     - +237.2 (``s_axi_rdata``)
+     - +56.2 (``s_axi_arready``)
      - +274.0 (``s_axi_rvalid``)
      - +60.7 (``s_axi_arready``)
-     - +290.7 (``s_axi_rdata``)
-     - +53.5 (``s_axi_arready``)
    * - ``scan_in``
+     - +192.0
+     - +26.3
      - +163.4
      - +25.5
-     - +163.4
-     - +26.2
    * - ``scan_out``
-     - +46.4
-     - +58.4
+     - +57.3
+     - +60.0
      - +46.4
      - +58.4
 
@@ -564,12 +561,14 @@ the release field, since releases 1.0 and 1.1 have the same register map
 and reset values and read 0 at 0x018.
 
 Each bit of the release field ``[15:0]`` is driven by a tie cell of its own
-value, and a tie cell of the other value stands unused beside it, both
-``dont_touch``: ``registers.release_field[N].tie.tie_high`` (TIEHIx1) and
-``registers.release_field[N].tie.tie_low`` (TIELOx1) for bit N. A later
-release changes a bit by moving the bit's net from the output pin of one
-cell (H) to that of the other (L), or back, in the metal and via layers
-alone. The block code is plain logic.
+value, and a tie cell of the other value stands unused beside it:
+``registers.release_field[N].tie.tie_high`` (TIEHIx1, RVT) and
+``registers.release_field[N].tie.tie_low`` (TIELOx1, RVT) for bit N. The
+flow keeps both cells of each pair and sets them side by side, and the own
+floorplan check holds each pair within 2 um. A later release changes a bit
+by moving the bit's net from the output pin of one cell (H) to that of the
+other (L), or back, in the metal and via layers alone. The block code is
+plain logic.
 
 Test
 ----
@@ -722,12 +721,13 @@ vector phases). Static drop is linear in current, so sign-off judges the
 block at the workload's power against 2.4% (16.8 mV). ``signoff`` computes
 the power at TT from the workload's activity and counts each macro at its
 Liberty power plus the specification's estimate (2.5 mW for each 256x64
-bank, 1.0 mW for each other macro). The 78.0 mW of macros in run 028's
-123.3 mW (run 025's the same) are 52.9 mW from the Liberty views and 25.0 mW of estimates. Each
+bank, 1.0 mW for each other macro). Of run 029's 123.1 mW the macros
+take about 77.9 mW, 52.9 mW from the Liberty views and 25.0 mW of
+estimates (``make ir-peak``'s split of the same workload). Each
 net is analysed statically with its 486 feed points spread over its pads
 (45 on a whole pad, 18 on a cut one).
 
-.. list-table:: Sign-off power and IR, run 028, signoff (TT, workload)
+.. list-table:: Sign-off power and IR, run 029, signoff (TT, workload)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -735,18 +735,18 @@ net is analysed statically with its 486 feed points spread over its pads
      - value
      - limit
    * - power
-     - 123.3 mW (macros 78.0 mW)
+     - 123.1 mW
      -
    * - drop on VDD
      - 13.5 mV (1.93%)
      - 16.8 mV (2.4%)
    * - drop on VSS
-     - 14.6 mV (2.08%)
+     - 14.5 mV (2.07%)
      - 16.8 mV (2.4%)
 
 Both worst points lie at blend accumulator macros on the east side. At
 1.25 times that power the block draws about 220 mA, some 18.3 mA a bump
-on each rail (derived from run 028's 123.3 mW at 0.7 V).
+on each rail (derived from run 029's 123.1 mW at 0.7 V).
 
 In the SoC the drop of the package and the SoC grid above the bumps adds
 to the block's own, so the 21 mV limit is shared between them. The
@@ -772,25 +772,26 @@ block's own drop at 1.25 times peak power comes from ``make ir-peak``
      - VDD
      - VSS
    * - Liberty plus estimate (default)
-     - 155.20 mW
-     - 15.22 mV (2.17%)
-     - 16.32 mV (2.33%)
+     - 154.92 mW
+     - 15.21 mV (2.17%)
+     - 16.30 mV (2.33%)
    * - estimate alone
-     - 89.11 mW
-     - 6.84 mV (0.98%)
-     - 7.13 mV (1.02%)
+     - 88.83 mW
+     - 9.78 mV (1.40%)
+     - 11.54 mV (1.65%)
 
-The block's own drop at 1.25 times peak power is the first row, 15.22 mV
-on VDD and 16.32 mV on VSS. Both worst points lie at M1 supply pins of the
+The block's own drop at 1.25 times peak power is the first row, 15.21 mV
+on VDD and 16.30 mV on VSS (run 029). Both worst points lie at M1 supply pins of the
 blend accumulator macros on the east edge, at (270.47, 127.73) um on VDD
 and (270.47, 169.78) um on VSS. The second row is taken at less power than
-sign-off's own analysis at 1 times, so it is not a bound. Both rows are
-estimates, because the macros have no power model. Run 028, the release
-build, gave both rows on release 1.2's database, as runs 026 and 027
-did, and run 025 the same figures on release 1.1's,
-from 124.16 mW of workload power (cells 46.28 mW, macros 77.87 mW) and
-71.28 mW (macros 25.00 mW). Releases 1.0 and 1.1 quoted the second row
-only.
+sign-off's own analysis at 1 times, so it is not a bound, and its worst
+points lie at two clock tree buffers, ``clock_tree_150`` on VDD at
+(146.18, 125.01) um and ``clock_tree_7`` on VSS at (19.76, 35.10) um.
+Both rows are estimates, because the macros have no power model. Run 029
+gave both rows on release 1.3's database, from 123.93 mW of workload
+power (cells 46.06 mW, macros 77.87 mW) and 71.06 mW (macros 25.00 mW).
+Release 1.2 (run 028) gave 15.22 and 16.32 mV on the first row and 6.84
+and 7.13 mV on the second, whose worst points then lay on the east edge.
 
 The script's grid model is not sign-off's. ``make ir-peak`` takes M8 and M9
 at 0.336 and 0.356 ohm a square (the flow's layer resistance) and feeds a
@@ -799,7 +800,9 @@ at 0.336 and 0.356 ohm a square (the flow's layer resistance) and feeds a
 17.00 mV on VDD and 18.00 mV on VSS on run 025's database, which matches
 sign-off's 1-times drop scaled by 1.25 (16.9 and 18.3 mV). Until the
 right resistance is settled, the SoC should budget the larger for the
-block at 1.25 times peak power: 16.9 mV on VDD and 18.3 mV on VSS.
+block at 1.25 times peak power: 16.9 mV on VDD and 18.3 mV on VSS. Run
+029's sign-off drop scaled by 1.25 gives 16.9 and 18.1 mV, within that
+budget.
 
 On the estimate basis, run 023's database gave 10.20 mV on VSS with the
 same case, and run 025's 7.13 mV. In run 023 the clock buffer
@@ -810,7 +813,10 @@ buffer's current ran along that stub of M1 and M2. Run 025's tree places
 the same buffer (``clock_tree_152``) one row higher, on a rail fed from
 both ends, where the drop is 5.58 mV. With that buffer's power set to 0,
 run 023's database gave 7.21 mV, and with its power moved onto the cell at
-the stub's end, run 025's gave 9.91 mV.
+the stub's end, run 025's gave 9.91 mV. In run 029 the worst points on
+this basis are again clock tree buffers, ``clock_tree_150`` (9.78 mV on
+VDD) and ``clock_tree_7`` (11.54 mV on VSS); their rails were not
+analysed.
 
 The SoC's drop from its supply to the block's bumps must therefore stay
 within 21 mV less the block's own drop, on each rail: 4.1 mV on VDD and
@@ -819,17 +825,15 @@ within 21 mV less the block's own drop, on each rail: 4.1 mV on VDD and
 Views
 -----
 
-``make eco-views`` writes release 1.2's hand-off views from its final
-database into ``build/flow/1.2/views/``, after the GDS stage, as ``make
-flow-views`` writes release 1.1's into ``build/flow/views/``. Against
-release 1.1 (run 028's views, equal to run 027's, against run 025's), the abstract is the same byte for
-byte. In the models the setup arcs of ``s_axi_araddr`` and
-``s_axi_arvalid`` fell by up to 65 ps, and the clock-to-output arcs of the
-37 AXI4-Lite outputs rose by 7.4 to 45.6 ps at SS (``s_axi_arready``
-699.0 ps), because the ECO's cone loads the register file's reset net;
-no other arc moved by more than 0.7 ps. In the mode constraints only the
-``clk`` budgets' reference register changed, to the flop now nearest the
-mean clock arrival.
+``make flow-views`` writes the hand-off views from the final database
+into ``build/flow/views/``, after the GDS stage. Release 1.3's abstract
+(run 029) equals release 1.2's byte for byte. Its models and mode
+constraints are those of a new layout: against release 1.2's, the largest
+entries of the arcs' tables at SS moved by -131.6 to +125.6 ps, most at
+``scan_out`` and ``s_axi_rdata``, and the ``clk`` budgets take another
+reference register, the flop nearest the mean clock arrival.
+``make views-check`` holds each model to the database it was written
+from (run 029: largest difference 1.51 ps, a clock-to-output arc at SS).
 
 .. list-table::
    :header-rows: 1

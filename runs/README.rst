@@ -246,15 +246,23 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 258 cells added, 92 removed, 0 moved; 58.1% (own check)
+   * - :doc:`029-release-1.3`
+     - release 1.3, a full implementation of the mended RTL; sign-off passes
+     - +2.6 (SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 146,267 standard cells; 57.5% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 025, release 1.1, written by ``make routed-image``'s script
-from its final database, is ``routed.png``, and the read cone of release
+layout of run 029, release 1.3, written by ``make routed-image`` from its
+final database, is ``routed.png``, and the read cone of release
 1.2's ECO in run 027 is ``eco_area.png``; the drop maps at 1.25 times peak
-power on release 1.2's database, from run 028's ``make ir-peak``, are
+power on release 1.3's database, from run 029's ``make ir-peak``, are
 ``ir_peak_liberty_VDD.png`` and ``ir_peak_liberty_VSS.png`` (macros at
-Liberty plus estimate, equal to run 027's) and ``ir_peak_estimate_VDD.png``
+Liberty plus estimate) and ``ir_peak_estimate_VDD.png``
 and ``ir_peak_estimate_VSS.png`` (estimate alone; ``ir_peak_VDD.png`` and
 ``ir_peak_VSS.png`` are run 025's, on release 1.1)):
 

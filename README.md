@@ -12,52 +12,160 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off** as release 1.2 (below): run 028 (`runs/028`)
-built it from a fresh clone of commit bb36ce9 with an empty build folder
-in one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7`, which made
-release 1.1's layout from its commit, added the identification register
-by a functional ECO on it, and ended `SIGNOFF PASS concealer: 31 passed`
-with every own check passing. The target table below is release 1.2's.
-Releases 1.1 (run 025, commit 0eb7445) and 1.0 (run 023, commit 2629ced)
-are described after it.
+The design is **signed off** as release 1.3 (below): run 029 (`runs/029`)
+built it through the whole flow from the RTL of b85e202, with the BIST
+and reset mends of that release, and `signoff` ended `SIGNOFF PASS` with
+every own check passing. The target table below is release 1.3's.
+Releases 1.2 (run 028, commit bb36ce9, an ECO on release 1.1's layout),
+1.1 (run 025, commit 0eb7445) and 1.0 (run 023, commit 2629ced) are
+described after it.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and the commit of
-the RTL that run used. Run 028 is release 1.2's build at bb36ce9: release
-1.1's layout from the RTL of 0eb7445, and the 1.2 RTL's ECO on it. Placement and tree figures are at the slow corner
-from placement parasitics unless the run says otherwise.
+the RTL that run used. Run 029 is release 1.3's build, a full
+implementation of the RTL of b85e202 (unchanged up to 6c8e987). Placement
+and tree figures are at the slow corner from placement parasitics unless
+the run says otherwise.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/028`, `signoff` bench (workload run), bb36ce9 | met, 469 lane-cycles to spare |
+| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/029`, `signoff` bench (workload run), 6c8e987 | met, 469 lane-cycles to spare |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 137,321 synthesized (13 of them macros), 147,337 standard cells routed; by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/028` | planned size corrected, not missed; sign-off ceiling met |
-| testbench | twelve runs pass | 12 of 12 (16 of 16 items) | `runs/028`, `signoff` bench | met |
-| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/028`, `signoff` coverage | met, 9.5 points to spare |
-| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/028`, `signoff` mutants | met, 5 and 20 points to spare |
-| identification register | `ID` reads the block code and release, unchanged by writes and resets | 0xC0CE0102 in the bench (12 runs) and on the final netlist from a four-state start after both resets | `runs/028`, `signoff` bench, `make reset-xcheck` | met |
-| functional ECO on release 1.1's layout | base cells neither moved nor resized; only the changed cone's cells listed | 258 cells added, 92 removed, 0 resized, 0 moved, 497 nets rerouted; ports, pins, outline, clock tree, placement and logic unchanged but for the 23 read-data registers and 92 gates listed | `runs/028`, `signoff` frozen | met |
+| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,917 synthesized (13 of them macros), 146,267 standard cells routed; by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/029` | planned size corrected, not missed; sign-off ceiling met |
+| testbench | twelve runs pass | 12 of 12 (16 of 16 items), with the directed steps of release 1.3 | `runs/029`, `signoff` bench | met |
+| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/029`, `signoff` coverage | met, 9.5 points to spare |
+| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/029`, `signoff` mutants | met, 5 and 20 points to spare |
+| identification register | `ID` reads the block code and release, unchanged by writes and resets | 0xC0CE0103 in the bench (12 runs) and on the final netlist from a four-state start after both resets; 16 release-field tie pairs, each within 2 um on the routed database | `runs/029`, `signoff` bench, `make reset-xcheck`, `make own-checks` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met, 44.0 ps to spare |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): SS 322.3 ps and 68.0 ps, TT 262.4 and 60.2, FF 232.5 and 57.2; derated by 1.05 (not judged): SS 338.4 and 71.4, TT 275.5 and 63.2, FF 244.1 and 60.0 | `runs/028`, `make own-checks` | met, 27.7 ps and 12.0 ps to spare at SS (11.6 ps of insertion derated) |
-| `axi_clk` root delay | mean within 30 ps of `clk` | +21.0 ps (SS), +7.0 (TT), -1.3 (FF), routed | `runs/028`, `make own-checks` | met, 9.0 ps to spare |
-| global route | no overflow | 0 on every layer; setup -2.2 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF), in release 1.1's flow | `runs/028` (equal to `runs/025`) | met (overflow) |
-| utilization | 54% at floorplan | 54.7% at floorplan, 58.1% routed | `runs/028`, `make own-checks` | met |
-| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/028`, `signoff` goals | locked, met |
-| SLVT share | at most 28% of cells | 18.8% of 147,337 cells, routed | `runs/028`, `make own-checks` | met, 9.2 points to spare |
-| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/028`, `make scan-shift` | met |
-| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 29 gates and clones, 251 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/028`, `make capture-gate` | met |
-| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,781 gates unknown in shift from an unknown state and in two capture pulses | `runs/028`, `make test-xcheck` | met |
-| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/028`, `make reset-xcheck` | met |
-| routing | no violation, open or short | 0 router violations after the ECO's route; `signoff` routing passes | `runs/028` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/028`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +13.6 ps at SS in func, +14.2 in capture (TNS 0 in every mode and corner), +6.74 ns in shift (`scan_en` to an SE pin); hold +7.6 ps (FF), +14.5 ps (TT), +22.7 ps (SS); port skew on `clk` 29.8 ps at SS against 42.1; the `ID` read path +317.9 ps of setup at SS and +15.0 ps of hold at FF (flow's view) | `runs/028`, `signoff` | met, 13.6 ps of setup, 7.6 ps of hold and 12.3 ps of port skew to spare |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.296 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 40.8 ps against 60 | `runs/028`, `signoff` | met, 24.1 ps and 19.2 ps to spare |
-| power and IR | static drop within 2.4% at the workload's power | 123.3 mW (TT, workload; macros 78.0 mW, Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.08% VSS (14.6 mV) | `runs/028`, `signoff` | met, 0.32 points to spare |
-| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.22 mV (2.17%), VSS 16.32 mV (2.33%) at 155.20 mW; estimate alone: 6.84 and 7.13 mV at 89.11 mW; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/028`, `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
-| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.18 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/028`, `make views-check` | met |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/028`, `make netlist-bist` | met |
-| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/028`, `signoff` | met |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): `clk` SS 338.6 ps and 74.9 ps, TT 277.7 and 63.8, FF 247.3 and 62.5; `axi_clk` SS 344.7 and 48.0; derated by 1.05 (not judged): `clk` SS 355.5 and 78.6, `axi_clk` SS 361.9 and 50.4 | `runs/029`, `make own-checks` | met, 5.3 ps of insertion (`axi_clk`, SS) and 5.1 ps of skew (`clk`, SS) to spare; derated insertion over 350 ps |
+| `axi_clk` root delay | mean within 30 ps of `clk` | +12.5 ps (SS), +0.7 (TT), -6.0 (FF), routed | `runs/029`, `make own-checks` | met, 17.5 ps to spare |
+| global route | no overflow | 0 on every layer; setup -13.9 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/029` | met (overflow) |
+| utilization | 54% at floorplan | 54.7% at floorplan, 57.5% routed | `runs/029`, `make own-checks` | met |
+| die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/029`, `signoff` goals | locked, met |
+| SLVT share | at most 28% of cells | 19.1% of 146,267 cells, routed | `runs/029`, `make own-checks` | met, 8.9 points to spare |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/029`, `make scan-shift` | met |
+| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 30 gates and clones, 291 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/029`, `make capture-gate` | met |
+| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,774 gates unknown in shift from an unknown state and in two capture pulses | `runs/029`, `make test-xcheck` | met |
+| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/029`, `make reset-xcheck` | met |
+| routing | no violation, open or short | 0 router violations after the ECO's route; `signoff` routing passes | `runs/029` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/029`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +2.6 ps at SS in func and capture (TNS 0 in every mode and corner), +6.32 ns in shift (`scan_en` to an SE pin); hold +4.6 ps (FF), +15.5 ps (TT), +24.6 ps (SS); port skew on `clk` 39.8 ps at SS against 42.1 | `runs/029`, `signoff` | met, 2.6 ps of setup, 4.6 ps of hold and 2.3 ps of port skew to spare |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.301 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 37.5 ps against 60 | `runs/029`, `signoff` | met, 18.9 ps and 22.5 ps to spare |
+| power and IR | static drop within 2.4% at the workload's power | 123.1 mW (TT, workload; macros at Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.07% VSS (14.5 mV) | `runs/029`, `signoff` | met, 0.33 points to spare |
+| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.21 mV (2.17%), VSS 16.30 mV (2.33%) at 154.92 mW; estimate alone: 9.78 and 11.54 mV at 88.83 mW, at clock tree buffers; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/029`, `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
+| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.51 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/029`, `make views-check` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/029`, `make netlist-bist` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/029`, `signoff` | met |
+
+## Release 1.3
+
+Release 1.3 mends five defects at the ports, all in the control of the
+memory BIST and of the core reset, and reads `ID` 0xC0CE0103. It is a new
+implementation of its RTL through the whole flow, not an ECO.
+
+- **BIST start meeting a stream beat.** A command is decided on the `clk`
+  edge after it reaches the core, with every stream ready low in the cycle
+  before, and a beat taken up to that point counts as a block held: the
+  command is refused and the beat's block is processed. In release 1.2 a
+  fill beat taken on either of the two edges after the command's
+  handshake was lost in the BIST's flush, and its block never came out.
+- **BIST start after a core reset.** The core is idle from the end of a
+  core reset, so a command in the first cycles after it runs. Release 1.2
+  refused one accepted two `clk` cycles after the reset ended.
+- **BIST_FAIL** is kept through a core reset and cleared by a register
+  reset, as the interface note's Resets table gives for every register.
+  Release 1.2 did the reverse.
+- **Events on the second reset edge.** A trailer sent, a malformed ring
+  taken, a BIST end or a refusal on the second `clk` edge that samples
+  `rst_n` low reaches `BLOCK_COUNT` and `STATUS`. Release 1.2 lost the
+  trailer and the ring error there.
+- **Constraint comments**: `flow/concealer.sdc` and the hand-off
+  `concealer_capture.sdc` and `concealer_shift.sdc` say that the clock
+  gates follow their enables in capture and are held open by `scan_en` in
+  shift.
+
+The bench has a directed step for each of the first four in its regular
+runs, and each fails on release 1.2's RTL (`runs/029`). The comments have
+no test.
+
+- **Commit**: 6c8e987. Its RTL, constraints, flow scripts, committed
+  views and sign-off configuration are the release. Later commits change
+  only this README, `doc/` and `runs/`.
+- **Signed off**: run 029 (`runs/029`). A clone of main at b85e202 with
+  an empty build folder ran `make flow-gds flow-views FLOW_THREADS=8`
+  (3 h 10 min). The scan and tree stages' handling of the `ID` tie pairs
+  (9ddebc7, 9a96560) was committed and pulled into the clone while
+  synthesis ran, so those stages ran with it. The views were committed
+  (ec149b0), and on the same build `make signoff FLOW_THREADS=8
+  SIGNOFF_THREADS=7` with `signoff run --record` found every stage up to
+  date by content and ended `SIGNOFF PASS concealer: 28 passed; not
+  applicable: lock, frozen, antenna, levels, faults, record`, with every
+  own check passing (36 min). Its figures are `runs/signoff.csv`
+  (6c8e987). Then `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` in the main
+  checkout at 6c8e987, on the same build, found every stage up to date and
+  ended `SIGNOFF PASS concealer: 30 passed; not applicable: frozen,
+  antenna, levels, faults`, the lock and the record among the passes,
+  with every own check passing again (40 min).
+- **Hand-off checks** on the same database: `make test-xcheck` passed (0
+  of 1,774 clock gates unknown in shift and capture, 38 min beside the
+  sign-off). `make views-check` passed (abstract; models at SS, TT, FF,
+  1,618 arcs each, largest difference 1.51 ps; the three modes'
+  constraints on the hand-off netlist; 12 min), and `make ir-peak` passed
+  (VDD 15.21 mV, VSS 16.30 mV against 21 mV at 154.92 mW, 41 min).
+  `signoff run --release` was not run on release 1.3.
+- **Building**: `make flow-gds flow-views` builds release 1.3 in
+  `build/flow/` from the checked-out RTL, and `make signoff` builds it and
+  judges it. No ECO script is part of the build (Release 1.2, Building).
+  This is the first full implementation of the `ID` register, whose tie
+  pairs the flow now keeps: the scan stage no longer removes the spare
+  cell of each pair and gives the pairs the RVT tie masters, which
+  placement's tie repair leaves alone, and the tree stage sets each spare
+  on its partner before the first legalization. The own floorplan check
+  holds each pair within 2 um.
+- **Before and after** (run 028, release 1.2, against run 029, both from
+  `signoff`):
+
+  | figure | run 028 (1.2) | run 029 (1.3) |
+  |---|---|---|
+  | setup, func, SS / TT / FF | +13.6 / +104.3 / +151.9 ps | +2.6 / +104.3 / +146.6 ps |
+  | setup, capture, SS | +14.2 ps | +2.6 ps |
+  | hold, every mode, SS / TT / FF | +22.7 / +14.5 / +7.6 ps | +24.6 / +15.5 / +4.6 ps |
+  | port skew on `clk`, SS | 29.8 ps | 39.8 ps (limit 42.1) |
+  | clock insertion max, skew, SS (own checks) | `clk` 322.3, 68.0 ps; `axi_clk` 331.3, 25.9 ps | `clk` 338.6, 74.9 ps; `axi_clk` 344.7, 48.0 ps |
+  | worst data slew, SS | 0.296 ns | 0.301 ns |
+  | power (TT, workload); drop VDD / VSS | 123.3 mW; 1.93% / 2.08% | 123.1 mW; 1.93% / 2.07% |
+  | drop at 1.25 times, VDD / VSS (`make ir-peak`) | 15.22 / 16.32 mV | 15.21 / 16.30 mV |
+  | the same, macros at the estimate alone | 6.84 / 7.13 mV | 9.78 / 11.54 mV |
+  | standard cells; utilization; SLVT | 147,337; 58.1%; 18.8% | 146,267; 57.5%; 19.1% |
+
+- **Open** in 1.3, none of which fails a limit:
+  - the margins are thinner than release 1.2's: 2.6 ps of setup (a
+    `fill_data` input into the fill unit's input buffer), 4.6 ps of hold
+    at FF (`control.select_bias[11]`), 2.3 ps of port skew on `clk`, 5.3 ps
+    of clock insertion (`axi_clk` at SS) and 5.1 ps of skew (`clk` at SS);
+    the derated insertion, which the specification does not judge, is
+    over 350 ps at SS (355.5 ps on `clk`, 361.9 on `axi_clk`);
+  - no step of the bench ends a BIST run on the second edge of a core
+    reset, so the end pulse's lack of a core reset is untested, and
+    `idle_q`'s reset value cannot be seen at the ports;
+  - a start command that reaches the core after the second edge of a core
+    reset is lost and sets no bit, as the interface note says; a driver
+    bounds its wait (`doc/integration.rst`, Test);
+  - the release build is two `make` invocations on one build, the flow at
+    b85e202 with two stage commits pulled in before those stages ran, and
+    the sign-off part at 6c8e987; no single fresh-clone `make signoff` of
+    6c8e987 was run, and `signoff run --release` was not run;
+  - with the macros at the estimate alone, the drop at 1.25 times rose
+    from 6.84 / 7.13 mV to 9.78 / 11.54 mV, with the worst points at two
+    clock tree buffers (`clock_tree_150`, `clock_tree_7`) instead of the
+    east edge; the placement of those buffers on their rails was not
+    analysed (the default basis, and sign-off, are unchanged);
+  - which resistance of M8 and M9 is right, 0.336 and 0.356 ohm a square
+    (the flow's) or 0.401 (sign-off's); the SoC budget takes the larger
+    drop;
+  - the macros have typical views only, so macro timing at SS and FF, and
+    macro power, are estimates.
 
 ## Release 1.2
 
@@ -72,8 +180,8 @@ functional ECO (`flow/README.rst`, Release 1.2 ECO), not by a new
 implementation.
 
 - **Commit**: bb36ce9. Its RTL, constraints, flow scripts, committed
-  views and sign-off configuration are the release. Later commits change
-  only this README, `doc/` and `runs/`.
+  views and sign-off configuration are the release. The commits after it
+  up to 3253070 change only this README, `doc/` and `runs/`.
 - **Signed off**: run 028 (`runs/028`). A fresh clone at bb36ce9 with an
   empty build folder ran one `make signoff FLOW_THREADS=8
   SIGNOFF_THREADS=7` (5 h 7 min): release 1.1's flow, release 1.2's
@@ -88,12 +196,15 @@ implementation.
   --record` ended `SIGNOFF PASS concealer: 30 passed` and wrote
   `runs/signoff.csv` unchanged, and `signoff run --release` against it
   ended `SIGNOFF PASS concealer: 31 passed` with the release bars.
-- **Building 1.1 and 1.2**: `make flow-gds flow-views` builds release
-  1.1 in `build/flow/` from the RTL of 0eb7445, which the flow takes from
-  the repository's history by `git archive` (a shallow clone stops at
-  synthesis with a message). `make eco-gds eco-views` builds release 1.2
-  in `build/flow/1.2/` on top of it, and `make signoff` does both and
-  judges release 1.2. Release 1.1's own sign-off stays at 0eb7445.
+- **Building 1.1 and 1.2**: at 3253070, `make flow-gds flow-views`
+  builds release 1.1 in `build/flow/` from the RTL of 0eb7445, which the
+  flow takes from the repository's history by `git archive`, `make
+  eco-gds eco-views` builds release 1.2 in `build/flow/1.2/` on top of
+  it, and `make signoff` does both and judges release 1.2. From release
+  1.3 on the Makefile no longer includes the ECO's scripts
+  (`flow/eco.mk`, `flow/eco_cone.py`, `flow/tcl/11_eco.tcl`,
+  `flow/tcl/eco_slew.tcl`). They stay in the tree for this release, and
+  run as they stand at that commit.
 - **The ECO**, from the frozen check against release 1.1's final
   database: 258 cells added (201 cone gates, 32 tie cells, 24 delay
   buffers, 1 slew buffer), 92 removed (the old cones' dead gates), 0
@@ -142,6 +253,11 @@ implementation.
 - **Open** in 1.2, none of which fails a limit:
   - the AXI outputs' 7 to 46 ps at SS (above); the ECO could hang its
     cone on a buffer of its own instead;
+  - with the macros at the estimate alone, the drop at 1.25 times rose
+    from 6.84 / 7.13 mV to 9.78 / 11.54 mV, with the worst points at two
+    clock tree buffers (`clock_tree_150`, `clock_tree_7`) instead of the
+    east edge; the placement of those buffers on their rails was not
+    analysed (the default basis, and sign-off, are unchanged);
   - which resistance of M8 and M9 is right, 0.336 and 0.356 ohm a square
     (the flow's layer resistance) or 0.401 (sign-off's);
     the SoC budget takes the larger drop;
@@ -155,8 +271,6 @@ implementation.
 
 - **Commit**: 0eb7445. Its RTL, constraints, flow
   scripts, committed views and sign-off configuration are the release.
-  Later commits change only this README, `doc/` and `runs/` (the run
-  records and pictures).
 - **Signed off**: run 025. A fresh clone of main at 54c88e0 with an empty
   build folder ran `make flow-gds flow-views FLOW_THREADS=8`, the flow
   part of `make signoff` (3 h 12 min). Its views equalled those committed
@@ -219,10 +333,7 @@ implementation.
 ## Release 1.0
 
 - **Commit**: 2629ced. Its RTL, constraints, flow scripts, committed views
-  and sign-off configuration are the release. Later commits change only
-  this README, `doc/` and `runs/` (the run records, the pictures, and
-  `runs/signoff.csv`, which `signoff run --record` wrote from the release
-  build).
+  and sign-off configuration are the release.
 - **Signed off**: run 023, one `make signoff` from a clean clone at that
   commit: `SIGNOFF PASS concealer: 30 passed` and every own check passing.
   On the same build, `signoff run --record` wrote `runs/signoff.csv`,
@@ -289,24 +400,23 @@ The project needs these tools on the machine, and installs none of them:
 | `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, coverage; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
-| `make flow-place` | release 1.1's RTL, taken from its commit in the repository's history, through synthesis, scan swap, floorplan, power grid and placement (a shallow clone stops here) |
+| `make flow-place` | the checked-out RTL through synthesis, scan swap, floorplan, power grid and placement |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (6 min 50 s at eight threads on run 025's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
-| `make eco-synth`, `eco-cone`, `eco-final`, `eco-gds`, `eco-views` | release 1.2: the checked-out RTL's synthesis, the fan-in cones of the read-data registers that `ID` sets, the functional ECO on release 1.1's final database, its GDS and its views, all in `build/flow/1.2/` (`flow/README.rst`, Release 1.2 ECO) |
-| `make eco-image` | `runs/eco_area.png`, the ECO's read cone in the 1.2 layout with its new cells highlighted |
+| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (about 6 min 30 s at eight threads on run 029's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
-| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 028's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 6 min) |
+| `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 029's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min 24 s) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
-| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (44 min on run 028's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,781 gates unknown) |
-| `make signoff` | the flow from a clean checkout to release 1.1's database, release 1.2's ECO, its GDS and views, then `signoff run` in full on release 1.2 beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 028: one invocation in a fresh clone, 5 h 7 min at eight flow threads and seven sign-off threads, 34.0 GB at most for the clone's tools together) |
+| `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (38 min on run 029's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,774 gates unknown) |
+| `make signoff` | the flow from a clean checkout to the final database, the GDS and the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL) run side by
-side. A clean-clone run of `.ci/run` with an empty HOME on eight cores,
-beside run 028's record run, took 25 min 22 s at 778c5be; later commits
-change only documents.
+side. A clean-clone run of `.ci/run` with an empty HOME on seven cores, beside
+run 029's detailed route, took 22 min 34 s at 7da12bc; the later commits
+change only the views, `runs/` and documents, which CI does not read but
+for the interface note's `ID` row, unchanged since.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
