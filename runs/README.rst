@@ -254,6 +254,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 146,267 standard cells; 57.5% (own check)
+   * - :doc:`030-release-1.3-repeat`
+     - release 1.3's build repeated on a new machine, stopped in its sign-off part; stage figures and views equal to run 029's
+     - +7.4 (SS, flow's view)
+     - 0
+     - +4.6 (FF, flow's view)
+     - 0
+     - 0 (router)
+     - not judged
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed

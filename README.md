@@ -15,7 +15,10 @@ configuration.
 The design is **signed off** as release 1.3 (below): run 029 (`runs/029`)
 built it through the whole flow from the RTL of b85e202, with the BIST
 and reset mends of that release, and `signoff` ended `SIGNOFF PASS` with
-every own check passing. The target table below is release 1.3's.
+every own check passing. The target table below is release 1.3's. Run
+030 (`runs/030`) repeated that build on a new machine from an empty build
+folder: every stage figure and the hand-off views came out equal to run
+029's, and the run was stopped in its sign-off part.
 Releases 1.2 (run 028, commit bb36ce9, an ECO on release 1.1's layout),
 1.1 (run 025, commit 0eb7445) and 1.0 (run 023, commit 2629ced) are
 described after it.
@@ -155,7 +158,9 @@ no test.
   - the release build is two `make` invocations on one build, the flow at
     b85e202 with two stage commits pulled in before those stages ran, and
     the sign-off part at 6c8e987; no single fresh-clone `make signoff` of
-    6c8e987 was run, and `signoff run --release` was not run;
+    6c8e987 has ended, and no `signoff run --release`: run 030 began one
+    (with the release bars) on a slower machine, and was stopped in its
+    sign-off part after 5 h 29 min of flow (`runs/030`);
   - with the macros at the estimate alone, the drop at 1.25 times rose
     from 6.84 / 7.13 mV to 9.78 / 11.54 mV, with the worst points at two
     clock tree buffers (`clock_tree_150`, `clock_tree_7`) instead of the
@@ -408,15 +413,16 @@ The project needs these tools on the machine, and installs none of them:
 | `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 029's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min 24 s) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
 | `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (38 min on run 029's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,774 gates unknown) |
-| `make signoff` | the flow from a clean checkout to the final database, the GDS and the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it) |
+| `make signoff` | the flow from a clean checkout to the final database, the GDS and the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it; run 030, on a slower machine of the same kind: the flow 5 h 29 min) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL) run side by
 side. A clean-clone run of `.ci/run` with an empty HOME on seven cores, beside
-run 029's detailed route, took 22 min 34 s at 7da12bc; the later commits
-change only the views, `runs/` and documents, which CI does not read but
-for the interface note's `ID` row, unchanged since.
+run 030's synthesis and placement, took 43 min 7 s at f541a02 (22 min 34 s
+at 7da12bc beside run 029's detailed route, on a faster machine); the
+later commits change only `runs/` and this README, which CI does not
+read.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
