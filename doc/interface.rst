@@ -563,7 +563,7 @@ Every response is OKAY. Addresses not listed read 0 and ignore writes.
    * - 0x018
      - ``ID``
      - R
-     - 0xC0CE0103
+     - 0xC0CE0104
      - ``[31:16]`` block code 0xC0CE, ``[15:8]`` major release, ``[7:0]``
        minor release. Writes are ignored.
 
@@ -623,7 +623,7 @@ Identification
 ``ID`` tells software which block it drives and in which release. The
 block code 0xC0CE stands in ``[31:16]`` in every release. The release field
 holds the major release in ``[15:8]`` and the minor release in ``[7:0]``,
-and release 1.3 reads 0x0103. A driver reads ``ID`` first and selects its
+and release 1.4 reads 0x0104. A driver reads ``ID`` first and selects its
 handling of the block by the release field. The value is fixed in the
 design. Neither reset changes it, and writes to it are ignored.
 

@@ -38,7 +38,7 @@ OUT_BEATS = 49
 # IDENTIFICATION REGISTER
 ID_ADDRESS = 0x018
 ID_BLOCK_CODE = 0xC0CE
-ID_RELEASE = (1, 3)              # major, minor
+ID_RELEASE = (1, 4)              # major, minor
 ID_VALUE = (ID_BLOCK_CODE << 16) | (ID_RELEASE[0] << 8) | ID_RELEASE[1]
 
 SIDES = ("top", "left", "right", "bottom")

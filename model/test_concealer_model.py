@@ -201,8 +201,8 @@ class Encodings(unittest.TestCase):
 class Registers(unittest.TestCase):
 
     def test_id_value(self):
-        self.assertEqual(cm.ID_VALUE, 0xC0CE0103)
-        self.assertEqual(cm.id_fields(cm.ID_VALUE), (0xC0CE, 1, 3))
+        self.assertEqual(cm.ID_VALUE, 0xC0CE0104)
+        self.assertEqual(cm.id_fields(cm.ID_VALUE), (0xC0CE, 1, 4))
         self.assertEqual(cm.ID_ADDRESS, 0x018)
 
     def test_interface_lists_id(self):

@@ -55,7 +55,7 @@ module axi_regs #(
 
   localparam logic [15:0] BIAS_RESET = 16'h0010;
   localparam logic [15:0] BLOCK_CODE = 16'hC0CE;
-  localparam logic [15:0] RELEASE = 16'h0103;  // major, minor
+  localparam logic [15:0] RELEASE = 16'h0104;  // major, minor
 
   // RELEASE FIELD
   logic [15:0] release_id;

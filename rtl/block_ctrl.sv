@@ -116,24 +116,28 @@ module block_ctrl (
     end
   end
 
-  // Sticky events, sent trailers and clears are kept through a core reset,
-  // so they take the register reset only: an event on the edge where a core
-  // reset starts to act still reaches the registers. The synchronizer holds
-  // the core reset for at least two cycles, so in_flight is cleared after
-  // the last such trailer.
+  // Sticky events and clears are kept through a core reset, so they take the
+  // register reset only: an event on the edge where a core reset starts to
+  // act still reaches the registers.
   always_ff @(posedge clk) begin
     if (axi_rst) begin
-      sent_seen <= 1'b0;
       event_seen <= 4'b0000;
       clear_seen <= 4'b0000;
     end else begin
-      sent_seen <= block_sent;
       event_seen <= {ring_error_pulse, desc_error_pulse, bist_refused_pulse, bist_done_pulse};
       clear_seen <= status_clear[5:2];
     end
   end
 
+  // A sent trailer counts in BLOCK_COUNT and takes its block out of
+  // in_flight, so sent_seen takes no reset of its own: it follows
+  // block_sent, which the core reset clears. A trailer on the edge where a
+  // core reset starts to act is still counted, and one sent while a register
+  // reset acts still leaves in_flight. The synchronizer holds the core reset
+  // for at least two cycles, so in_flight is cleared after the last such
+  // trailer.
   always_ff @(posedge clk) begin
+    sent_seen <= block_sent;
     win_base_seen <= win_base;
     fail_seen <= bist_fail;
     bias_seen <= bias;

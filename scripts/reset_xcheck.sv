@@ -8,7 +8,7 @@ module reset_xcheck_tb;
   localparam int SIGNALS = 12;
 
   localparam logic [11:0] ID_ADDRESS = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'hC0CE0103;
+  localparam logic [31:0] ID_VALUE = 32'hC0CE0104;
   localparam int READ_LIMIT = 16;         // axi_clk cycles for each phase of the ID read
 
   // DUT
