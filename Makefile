@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/eco14.mk
 include flow/views.mk
 include scripts/checks.mk
 
@@ -32,8 +33,8 @@ vectors-check:
 	diff -r tests/cases build/vectors
 
 # OWN CHECKS
-# What signoff does not measure, on the routed database.
-FINAL_DB = $(FLOW_BUILD)/09_final.odb
+# What signoff does not measure, on release 1.4's routed database.
+FINAL_DB = $(ECO_BUILD)/09_final.odb
 
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure.
@@ -41,13 +42,13 @@ FINAL_DB = $(FLOW_BUILD)/09_final.odb
 own-checks: own-floorplan own-cells own-clock-tree scan-shift reset-xcheck netlist-bist capture-gate
 
 own-floorplan: $(FINAL_DB)
-	CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) $(ECO_OPENROAD) scripts/check_floorplan.tcl
 
 own-cells: $(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_cells.tcl
+	CHECK_DB=$(FINAL_DB) $(ECO_OPENROAD) scripts/report_cells.tcl
 
 own-clock-tree: $(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/report_clock_tree_routed.tcl
+	CHECK_DB=$(FINAL_DB) $(ECO_OPENROAD) scripts/report_clock_tree_routed.tcl
 
 # Insertion and skew of the tree stage's database on global-route wires,
 # for comparing trees before routing them.
@@ -56,14 +57,14 @@ clock-groute: $(FLOW_BUILD)/06_cts.odb
 
 # The routed layout picture in runs/, from the final database.
 routed-image: $(FINAL_DB)
-	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(FLOW_BUILD)/routed_full.png $(OPENROAD) scripts/save_layout_image.tcl
-	convert $(FLOW_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
+	QT_QPA_PLATFORM=offscreen CHECK_DB=$< IMAGE=$(ECO_BUILD)/routed_full.png $(ECO_OPENROAD) scripts/save_layout_image.tcl
+	convert $(ECO_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
 # SIGN-OFF
 # Once the GDS and the hand-off views are built, the own checks (FLOW_THREADS
 # threads) and `signoff run` (SIGNOFF_THREADS threads) go side by side. Both
 # run to the end, and either failing fails the target.
-signoff: flow-gds flow-views
+signoff: eco-gds eco-views
 	$(MAKE) -k -j 2 --output-sync=target signoff-own signoff-tool
 
 .PHONY: signoff-own signoff-tool
@@ -88,4 +89,4 @@ ci-function:
 	$(MAKE) -j 1 model-test vectors-check bench mutants coverage
 
 ci-flow:
-	$(MAKE) -j 1 flow-ci FLOW_BUILD=build/flow_ci PLACE_EFFORT=quick
+	$(MAKE) -j 1 flow-ci FLOW_BUILD=build/flow_ci FLOW_RTL=worktree PLACE_EFFORT=quick

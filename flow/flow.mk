@@ -36,9 +36,32 @@ endef
 	flow-timing flow-check flow-early flow-ci flow-cells flow-image power-sources power-sources-check
 
 # RTL
-# The layout is built from rtl/ as checked out.
+# The layout is release 1.3's, built from that commit's RTL as git keeps it,
+# and release 1.4 is a functional ECO on it (flow/eco14.mk). FLOW_RTL =
+# worktree takes rtl/ as checked out instead, for the CI's quick placement,
+# which must not need the repository's history. A shallow clone lacks the
+# release commit and stops here. Either way the stamp holds the hash of the
+# files' contents in name order.
+FLOW_RTL ?= release
+BASE_COMMIT = 6c8e9870937e462e68e48185880b2912c1ee7d93
+ifeq ($(FLOW_RTL),release)
+FLOW_RTL_NAMES := $(shell git ls-tree --name-only $(BASE_COMMIT):rtl 2>/dev/null)
+FLOW_RTL_ID := $(if $(FLOW_RTL_NAMES),$(shell for name in $(FLOW_RTL_NAMES); do git cat-file blob $(BASE_COMMIT):rtl/$$name; done | sha256sum))
+FLOW_RTL_DIR = $(FLOW_BUILD)/rtl
+FLOW_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(FLOW_RTL_DIR)/,$(FLOW_RTL_NAMES))
+define flow_rtl_sources
+	@test -n "$(FLOW_RTL_NAMES)" || { echo "flow: release 1.3 ($(BASE_COMMIT)) is not in this clone's history"; exit 1; }
+	rm -rf $(FLOW_RTL_DIR)
+	mkdir -p $(FLOW_RTL_DIR)
+	git archive $(BASE_COMMIT) rtl | tar -x --strip-components=1 -C $(FLOW_RTL_DIR)
+endef
+else ifeq ($(FLOW_RTL),worktree)
 FLOW_RTL_ID := $(shell cat $(sort $(wildcard rtl/*.sv)) | sha256sum)
 FLOW_RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+flow_rtl_sources =
+else
+$(error FLOW_RTL is release or worktree, not $(FLOW_RTL))
+endif
 
 # CONTENT STAMPS
 # A checkout is laid anew each time, so file dates say nothing. Each stage
@@ -77,6 +100,7 @@ FORCE:
 # ORFS follows dates too, so its synthesis results are cleared first.
 $(FLOW_BUILD)/01_synth.v: $(FLOW_STAMPS)/01_synth.sha
 	@mkdir -p $(FLOW_LOGS)
+	$(call flow_rtl_sources)
 	$(call orfs,$(FLOW_BUILD)) clean_synth
 	$(call orfs,$(FLOW_BUILD)) synth VERILOG_FILES="$(FLOW_RTL_FILES)"
 	cp $(call orfs_results,$(FLOW_BUILD))/1_2_yosys.v $@

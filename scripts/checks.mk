@@ -3,7 +3,7 @@ CHECKS_BUILD ?= build/checks
 .PHONY: scan-shift reset-xcheck netlist-bist capture-gate
 
 # NETLIST SIMULATIONS
-scan-shift reset-xcheck netlist-bist capture-gate: DB ?= $(FLOW_BUILD)/09_final.odb
+scan-shift reset-xcheck netlist-bist capture-gate: DB ?= $(ECO_BUILD)/09_final.odb
 
 scan-shift:
 	scripts/scan_shift.sh $(DB) $(CHECKS_BUILD)/scan_shift
@@ -18,7 +18,7 @@ capture-gate:
 	scripts/capture_gate.sh $(DB) $(CHECKS_BUILD)/capture_gate
 
 .PHONY: test-xcheck
-test-xcheck: DB ?= $(FLOW_BUILD)/09_final.odb
+test-xcheck: DB ?= $(ECO_BUILD)/09_final.odb
 
 test-xcheck:
 	scripts/test_xcheck.sh $(DB) $(CHECKS_BUILD)/test_xcheck
@@ -30,7 +30,7 @@ test-xcheck:
 # Each macro draws its Liberty power plus the specification's estimate, as
 # in sign-off; IR_MACRO_LIBERTY=0 gives the estimate alone.
 .PHONY: ir-peak
-ir-peak: DB ?= $(FLOW_BUILD)/09_final.odb
+ir-peak: DB ?= $(ECO_BUILD)/09_final.odb
 ir-peak: IR_IMAGES ?= $(CHECKS_BUILD)/ir_peak/drop
 ir-peak: IR_MACRO_LIBERTY ?= 1
 

@@ -2,13 +2,30 @@ include = ["signoff/concealer.limits.toml", "signoff/concealer.power.toml"]
 design = "design.json"
 
 # The flow's build folder; another build is judged with -D flow=FOLDER.
+# Release 1.4 is the functional ECO in its 1.4 folder, on release 1.3's
+# final database.
 [vars]
 flow = "build/flow"
 
 [files]
-synth = "$flow/01_synth.v"
-odb = "$flow/09_final.odb"
-gds = "$flow/concealer.gds"
+synth = "$flow/1.4/01_synth.v"
+odb = "$flow/1.4/09_final.odb"
+gds = "$flow/1.4/concealer.gds"
+
+# RELEASE 1.3 LAYOUT
+# The ECO gives the sent-trailer register of block control an inverter of
+# block_sent in place of the NOR2 with the register reset, under the name
+# that the 1.4 synthesis gives the register, and moves release field bits
+# 0 to 2 to their other tie cell. New cells, fillers and decaps are not
+# changes here.
+[frozen]
+start = "$flow/09_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = [
+    "control.sent_seen",
+    "registers.release_field*",
+]
+reason = "the functional ECO of release 1.4 changes the sent-trailer register's input and the release field's tie connections"
 
 # MACROS
 [[macro]]
@@ -81,12 +98,12 @@ reason = "every AXI4-Lite response is OKAY (interface specification, registers)"
 # views/ holds what `make flow-views` writes, for the SoC top.
 [[rebuilt]]
 committed = "views/concealer.lef"
-built = "$flow/views/concealer.lef"
+built = "$flow/1.4/views/concealer.lef"
 
 [[rebuilt]]
 committed = "views/concealer_*.lib"
-built = "$flow/views/concealer_*.lib"
+built = "$flow/1.4/views/concealer_*.lib"
 
 [[rebuilt]]
 committed = "views/concealer_*.sdc"
-built = "$flow/views/concealer_*.sdc"
+built = "$flow/1.4/views/concealer_*.sdc"
