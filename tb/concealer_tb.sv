@@ -19,7 +19,7 @@ module concealer_tb;
   localparam logic [11:0] ADDR_BUSY_CYCLES = 12'h010;
   localparam logic [11:0] ADDR_LANES = 12'h014;
   localparam logic [11:0] ADDR_ID = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'hC0CE_0103;   // block code, release 1.3
+  localparam logic [31:0] ID_VALUE = 32'hC0CE_0104;   // block code, release 1.4
 
   // STATUS BITS
   localparam int BUSY = 0;
@@ -369,6 +369,7 @@ module concealer_tb;
   bit axi_quiet = 1'b0;
   int axi_low_edges = 0;
   int axi_high_edges = 0;
+  longint axi_fall_cycle = 0;              // A1, the first axi_clk edge that sampled axi_rst_n low, in clk cycles
 
   longint reset_fall_cycle = 0;            // E1, the first clk edge that sampled rst_n low
   longint reset_rise_cycle = -1;           // R1, the first that sampled it high
@@ -399,6 +400,8 @@ module concealer_tb;
       fail($sformatf("register reset: awready %b wready %b bvalid %b arready %b rvalid %b", s_axi_awready,
                      s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
     if (!axi_rst_n) begin
+      if (axi_low_edges == 0)
+        axi_fall_cycle = cycle;
       axi_low_edges++;
       axi_high_edges = 0;
     end else begin
@@ -1280,6 +1283,86 @@ module concealer_tb;
     reg_expect(ADDR_ID, ID_VALUE, "reg_reset: ID after a reset in mid read");
     wait_output(1);
     expect_idle("reg_reset");
+
+    trailer_in_register_reset();
+  endtask
+
+  // The first part is sent again with the inputs of its first block alone, and that block's trailer waits for
+  // out_ready. out_ready rises so that the trailer is taken on A4, while the register reset acts, and the block
+  // must still leave flight, so that the core reads idle and takes a BIST start.
+  task automatic trailer_in_register_reset();
+    string what = "reg_reset: trailer taken on A4";
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    int held_cycles = 0;
+    int outcome;
+    longint first_running;
+
+    // First block held at its trailer
+    point_at(0);
+    close_streams();
+    out_end = seg_out_start[0] + BLOCK_BEATS;
+    stall_from = seg_out_start[0] + BLOCK_BEATS - 1;
+    reg_write(ADDR_BIAS, {16'h0, seg_bias_write[0][15:0]});
+    desc_end = desc_pos + 4;
+    ring_end = ring_pos + 9;
+    fill_end = fill_pos + 6 * SLICE_BEATS;
+    last_beat_cycle = cycle;
+    wait_until({what, ": first block up to its trailer"}, 30000, out_pos, stall_from);
+    while (held_cycles < 16) begin
+      @(posedge clk);
+      held_cycles = out_valid && out_last ? held_cycles + 1 : 0;
+      if (cycle - last_beat_cycle > STALL_LIMIT)
+        stop($sformatf("%s: the trailer was not offered", what));
+    end
+    if (desc_valid || nbr_valid || fill_valid || desc_pos != desc_end || ring_pos != ring_end || fill_pos != fill_end)
+      stop($sformatf("%s: inputs of the block still waiting (descriptor %0d, ring %0d, fill %0d beats left)", what,
+                     desc_end - desc_pos, ring_end - ring_pos, fill_end - fill_pos));
+
+    // Register reset around the trailer
+    fork
+      axi_reset(RESET_AXI_CYCLES);
+      begin
+        wait (axi_low_edges == 2);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        stall_from = -1;
+      end
+    join
+    if (trailer_taken_cycle != axi_fall_cycle + 6)
+      fail($sformatf("%s: the trailer was taken %0d clk edges after A2, expected 4", what,
+                     trailer_taken_cycle - axi_fall_cycle - 2));
+
+    // Idle core after the release
+    wait (axi_high_edges >= 2);
+    repeat (50) @(posedge clk);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS.BUSY after the release"}, 32'h1 << BUSY);
+    reg_read(ADDR_BUSY_CYCLES, first_count);
+    repeat (200) @(posedge clk);
+    reg_read(ADDR_BUSY_CYCLES, second_count);
+    if (second_count !== first_count)
+      fail($sformatf("%s: BUSY_CYCLES went from %0d to %0d over 200 cycles with the core empty", what, first_count,
+                     second_count));
+
+    // BIST start on the idle core
+    // A refused start leaves the core counting a block in flight, which only a core reset clears, so one is given
+    // to keep the rest of the run checkable.
+    reg_write(ADDR_CONTROL, 32'h1);
+    bist_outcome({what, ": BIST start after the release"}, outcome, first_running);
+    if (outcome != OUTCOME_RAN) begin
+      fail($sformatf("%s: the BIST start after the release %s, expected it to run", what, outcome_name(outcome)));
+      core_reset(-1, RESET_CLK_CYCLES);
+    end
+    $display("%s: trailer taken %0d clk edges after A2, the BIST start %s (cycle %0d)", what,
+             trailer_taken_cycle - axi_fall_cycle - 2, outcome_name(outcome), cycle);
+
+    // First part sent again in whole
+    reg_write(ADDR_STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_REFUSED));
+    point_at(0);
+    close_streams();
+    open_segment(0);
+    wait_output(0);
+    expect_idle(what);
   endtask
 
   task automatic test_both_resets();
