@@ -14,16 +14,19 @@ gds = "$flow/1.4/concealer.gds"
 
 # RELEASE 1.3 LAYOUT
 # The ECO gives the sent-trailer register of block control an inverter of
-# block_sent in place of the NOR2 with the register reset, under the name
-# that the 1.4 synthesis gives the register, and moves release field bits
-# 0 to 2 to their other tie cell. New cells, fillers and decaps are not
+# block_sent in place of the NOR2 with the register reset, and moves
+# release field bits 0 to 2 to their other tie cell, which changes the
+# read-data registers of those bits. New cells, fillers and decaps are not
 # changes here.
 [frozen]
 start = "$flow/09_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = [
     "control.sent_seen",
-    "registers.release_field*",
+    "_189522_",
+    "registers.read_data[0]",
+    "registers.read_data[1]",
+    "registers.read_data[2]",
 ]
 reason = "the functional ECO of release 1.4 changes the sent-trailer register's input and the release field's tie connections"
 

@@ -48,21 +48,16 @@ proc report_sent_paths {tag register} {
 # BEFORE
 annotate $::env(FLOW_BUILD)/08_eco.spef
 report_slack before
-set old_name {control.sent_seen$_SDFF_PP0_}
-report_sent_paths before $old_name
+set sent_name {control.sent_seen$_SDFF_PP0_}
+report_sent_paths before $sent_name
 
-# REGISTER NAME
-# The register keeps its place and its scan connections, and takes the name
-# that synthesis gives a flop with neither reset nor enable.
-set new_name {control.sent_seen$_DFF_P_}
-set register [$block findInst $old_name]
+# REGISTER
+# The register keeps its place, its scan connections and its name, so that
+# the logic that reads it is unchanged.
+set register [$block findInst $sent_name]
 if {$register eq "NULL"} {
-    error "eco: no register $old_name in the layout"
+    error "eco: no register $sent_name in the layout"
 }
-if {![$register rename $new_name]} {
-    error "eco: $old_name could not be renamed $new_name"
-}
-puts "eco: $old_name is now $new_name"
 
 proc instance_states {} {
     set states {}
@@ -198,7 +193,7 @@ global_connect
 # here is close to the routed one. D gets a delay buffer beside it if its
 # hold at FF is under the flow's margin.
 source flow/tcl/eco_ports.tcl
-set d_pin [get_pins $new_name/D]
+set d_pin [get_pins $sent_name/D]
 set hold [path_slack $d_pin min fast]
 set setup [path_slack $d_pin max slow]
 puts [format "eco: sent_seen D hold %.1f ps (fast), setup %.1f ps (slow) before the route" $hold $setup]
@@ -293,4 +288,4 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_build/12_eco.spef
 annotate $eco_build/12_eco.spef
 report_slack after
-report_sent_paths after $new_name
+report_sent_paths after $sent_name
