@@ -15,7 +15,12 @@ and grid in the plan (Concealer plan).
 
 Figures come from full builds, and each names its run and the check that
 made it (``signoff`` for the sign-off command, own checks for
-``make own-checks``). Run 029 built release 1.3 through the whole flow
+``make own-checks``). Release 1.4 (run 031) is a functional ECO on
+release 1.3's layout, in which one gate and three tie connections
+changed. Its sign-off gave release 1.3's slack, slew, power and drop, and
+its own checks the same clock insertion within 0.3 ps (``axi_clk`` at SS
+344.5 ps against 344.7), so the figures below are run 029's unless a
+section names run 031. Run 029 built release 1.3 through the whole flow
 from its RTL. Its sign-off ended SIGNOFF PASS, with a worst setup slack
 of +2.6 ps at SS and a worst hold slack of +4.6 ps at FF, and every own
 check passed. Its abstract equals release 1.2's byte for byte, and its
@@ -555,8 +560,8 @@ Identification
 --------------
 
 From release 1.2 the register file has ``ID`` at 0x018 (interface note,
-Identification). It reads 0xC0CE0103 in release 1.3: the block code 0xC0CE
-and the release 1.3. A driver reads it first and selects its handling by
+Identification). It reads 0xC0CE0104 in release 1.4: the block code 0xC0CE
+and the release 1.4. A driver reads it first and selects its handling by
 the release field, since releases 1.0 and 1.1 have the same register map
 and reset values and read 0 at 0x018.
 
@@ -825,9 +830,14 @@ within 21 mV less the block's own drop, on each rail: 4.1 mV on VDD and
 Views
 -----
 
-``make flow-views`` writes the hand-off views from the final database
-into ``build/flow/views/``, after the GDS stage. Release 1.3's abstract
-(run 029) equals release 1.2's byte for byte. Its models and mode
+``make eco-views`` writes release 1.4's hand-off views from its final
+database into ``build/flow/1.4/views/``, after the GDS stage. Release
+1.4's abstract and mode constraints (run 031) equal release 1.3's byte for
+byte. In its models the clock-to-output arcs of ``s_axi_rvalid`` and seven
+``s_axi_rdata`` bits are 6.2 to 8.3 ps shorter at SS, because the ECO
+routed the register reset's buffered net again, and every other entry
+moved by 0.45 ps at most. Release 1.3's abstract (run 029) equals release
+1.2's byte for byte. Its models and mode
 constraints are those of a new layout: against release 1.2's, the largest
 entries of the arcs' tables at SS moved by -131.6 to +125.6 ps, most at
 ``scan_out`` and ``s_axi_rdata``, and the ``clk`` budgets take another

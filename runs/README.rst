@@ -262,10 +262,18 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router)
      - not judged
+   * - :doc:`031-release-1.4-eco`
+     - release 1.4: functional ECO on release 1.3's final database, signed off with the release bars
+     - +2.6 (SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 1 cell added, 1 removed, 0 moved; 57.5% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed
-layout of run 029, release 1.3, written by ``make routed-image`` from its
+layout of run 031, release 1.4, written by ``make routed-image`` from its
 final database, is ``routed.png``, and the read cone of release
 1.2's ECO in run 027 is ``eco_area.png``; the drop maps at 1.25 times peak
 power on release 1.3's database, from run 029's ``make ir-peak``, are

@@ -12,13 +12,13 @@ configuration.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off** as release 1.3 (below): run 029 (`runs/029`)
-built it through the whole flow from the RTL of b85e202, with the BIST
-and reset mends of that release, and `signoff` ended `SIGNOFF PASS` with
-every own check passing. The target table below is release 1.3's. Run
-030 (`runs/030`) repeated that build on a new machine from an empty build
-folder: every stage figure and the hand-off views came out equal to run
-029's, and the run was stopped in its sign-off part.
+The design is **signed off** as release 1.4 (below): run 031 (`runs/031`)
+applied its functional ECO, the mend of a trailer sent while a register
+reset acts, to release 1.3's routed database, and `make signoff` with
+`signoff run --release` ended `SIGNOFF PASS` with every own check
+passing. The target table below is release 1.4's. Release 1.3 (run 029,
+commit 6c8e987) is a full implementation of its RTL, built again in run
+030 with every stage figure equal, and it is release 1.4's base.
 Releases 1.2 (run 028, commit bb36ce9, an ECO on release 1.1's layout),
 1.1 (run 025, commit 0eb7445) and 1.0 (run 023, commit 2629ced) are
 described after it.
@@ -27,45 +27,155 @@ described after it.
 
 Figures name the run that made them (records in `runs/`) and the commit of
 the RTL that run used. Run 029 is release 1.3's build, a full
-implementation of the RTL of b85e202 (unchanged up to 6c8e987). Placement
-and tree figures are at the slow corner from placement parasitics unless
-the run says otherwise.
+implementation of the RTL of b85e202 (unchanged up to 6c8e987), and run
+031 is release 1.4, the ECO on that layout at c343fbe, whose sign-off and
+own checks gave the routed figures below. Placement and tree figures are
+at the slow corner from placement parasitics unless the run says
+otherwise.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/029`, `signoff` bench (workload run), 6c8e987 | met, 469 lane-cycles to spare |
+| block rate | 4,096 lane-cycles a block (512 at 8 lanes) | 518.1 cycles at 7 lanes, 3,626.7 lane-cycles, on the `workload` case with uniform phases | `runs/031`, `signoff` bench (workload run), c343fbe | met, 469 lane-cycles to spare |
 | lanes | 7 to 12 accepted, 7 or 8 by the plan | 7 | `runs/001` | set |
-| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,917 synthesized (13 of them macros), 146,267 standard cells routed; by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/029` | planned size corrected, not missed; sign-off ceiling met |
-| testbench | twelve runs pass | 12 of 12 (16 of 16 items), with the directed steps of release 1.3 | `runs/029`, `signoff` bench | met |
-| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/029`, `signoff` coverage | met, 9.5 points to spare |
-| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/029`, `signoff` mutants | met, 5 and 20 points to spare |
-| identification register | `ID` reads the block code and release, unchanged by writes and resets | 0xC0CE0103 in the bench (12 runs) and on the final netlist from a four-state start after both resets; 16 release-field tie pairs, each within 2 um on the routed database | `runs/029`, `signoff` bench, `make reset-xcheck`, `make own-checks` | met |
+| cells | about 50,000 planned; corrected to about 135,000 at 7 lanes (`doc/plan.rst`, Size) | 136,937 synthesized (13 of them macros), 146,267 standard cells routed; by unit in `doc/plan.rst` (Cells by unit, run 020) | `runs/031` | planned size corrected, not missed; sign-off ceiling met |
+| testbench | twelve runs pass | 12 of 12 (16 of 16 items), with the directed steps of releases 1.3 and 1.4 | `runs/031`, `signoff` bench | met |
+| coverage | 90% of lines and branches | 99.79% lines, 99.46% branches; each item left is answered in `runs/009` | `runs/031`, `signoff` coverage | met, 9.5 points to spare |
+| mutants | 85% of 30, 70% of 20 in control | 90% of 30, 90% of 20 in control; each survivor answered in `runs/007`, `runs/009` | `runs/031`, `signoff` mutants | met, 5 and 20 points to spare |
+| identification register | `ID` reads the block code and release, unchanged by writes and resets | 0xC0CE0104 in the bench (12 runs) and on the final netlist from a four-state start after both resets; 16 release-field tie pairs, each within 2 um on the routed database | `runs/031`, `signoff` bench, `make reset-xcheck`, `make own-checks` | met |
 | placed slack at SS | WNS of -42 ps or better in every mode | func +2.0 ps, capture +2.0 ps, shift +7,497.0 ps (TNS 0 in each) | `runs/014`, 7e299ac | met, 44.0 ps to spare |
-| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): `clk` SS 338.6 ps and 74.9 ps, TT 277.7 and 63.8, FF 247.3 and 62.5; `axi_clk` SS 344.7 and 48.0; derated by 1.05 (not judged): `clk` SS 355.5 and 78.6, `axi_clk` SS 361.9 and 50.4 | `runs/029`, `make own-checks` | met, 5.3 ps of insertion (`axi_clk`, SS) and 5.1 ps of skew (`clk`, SS) to spare; derated insertion over 350 ps |
-| `axi_clk` root delay | mean within 30 ps of `clk` | +12.5 ps (SS), +0.7 (TT), -6.0 (FF), routed | `runs/029`, `make own-checks` | met, 17.5 ps to spare |
+| clock insertion and skew | 350 ps and 80 ps at every corner | routed, extracted, nominal (judged): `clk` SS 338.6 ps and 74.9 ps, TT 277.7 and 63.8, FF 247.3 and 62.5; `axi_clk` SS 344.5 and 48.0; derated by 1.05 (not judged): `clk` SS 355.5 and 78.6, `axi_clk` SS 361.7 and 50.4 | `runs/031`, `make own-checks` | met, 5.5 ps of insertion (`axi_clk`, SS) and 5.1 ps of skew (`clk`, SS) to spare; derated insertion over 350 ps |
+| `axi_clk` root delay | mean within 30 ps of `clk` | +12.2 ps (SS), +0.5 (TT), -6.2 (FF), routed | `runs/031`, `make own-checks` | met, 17.8 ps to spare |
 | global route | no overflow | 0 on every layer; setup -13.9 ps at SS after repair (flow constraints, estimated wires), hold +10.0 ps (FF) | `runs/029` | met (overflow) |
-| utilization | 54% at floorplan | 54.7% at floorplan, 57.5% routed | `runs/029`, `make own-checks` | met |
+| utilization | 54% at floorplan | 54.7% at floorplan (`runs/029`), 57.5% routed | `runs/031`, `make own-checks` | met |
 | die | 3:2 at 54% | 276.86 x 186.03 um (core 272.54 x 181.71 um), a locked goal, given to the floorplan by `flow/settings.tcl` | `runs/029`, `signoff` goals | locked, met |
-| SLVT share | at most 28% of cells | 19.1% of 146,267 cells, routed | `runs/029`, `make own-checks` | met, 8.9 points to spare |
-| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/029`, `make scan-shift` | met |
-| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 30 gates and clones, 291 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/029`, `make capture-gate` | met |
-| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,774 gates unknown in shift from an unknown state and in two capture pulses | `runs/029`, `make test-xcheck` | met |
-| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist | `runs/029`, `make reset-xcheck` | met |
-| routing | no violation, open or short | 0 router violations after the ECO's route; `signoff` routing passes | `runs/029` | met |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/029`, `signoff` | met |
-| timing after routing | no negative slack in any mode at SS, TT, FF | setup +2.6 ps at SS in func and capture (TNS 0 in every mode and corner), +6.32 ns in shift (`scan_en` to an SE pin); hold +4.6 ps (FF), +15.5 ps (TT), +24.6 ps (SS); port skew on `clk` 39.8 ps at SS against 42.1 | `runs/029`, `signoff` | met, 2.6 ps of setup, 4.6 ps of hold and 2.3 ps of port skew to spare |
-| electrical | Liberty's and the SDC's slew and load limits | slew 0.301 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 37.5 ps against 60 | `runs/029`, `signoff` | met, 18.9 ps and 22.5 ps to spare |
-| power and IR | static drop within 2.4% at the workload's power | 123.1 mW (TT, workload; macros at Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.07% VSS (14.5 mV) | `runs/029`, `signoff` | met, 0.33 points to spare |
+| SLVT share | at most 28% of cells | 19.1% of 146,267 cells, routed | `runs/031`, `make own-checks` | met, 8.9 points to spare |
+| scan shift | every chain shifts | 17 chains, 21,790 scan flops, pass on the routed netlist | `runs/031`, `make scan-shift` | met |
+| clock gates in capture | a gated flop holds when its enable is low (`test_mode` high, `scan_en` low) | 30 gates and clones, 291 flops, 64 rounds: pass on the routed netlist; failed on run 019's, with SE on `test_mode` | `runs/031`, `make capture-gate` | met |
+| test modes, four-state | no clock gate output unknown in shift or capture | 0 of 1,774 gates unknown in shift from an unknown state and in two capture pulses | `runs/031`, `make test-xcheck` | met |
+| reset | no control output unknown after reset | 0 of 768 values unknown on the routed netlist, and `ID` read as 0xC0CE0104 | `runs/031`, `make reset-xcheck` | met |
+| routing | no violation, open or short | 0 router violations after release 1.4's ECO route; `signoff` routing passes | `runs/031` | met |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both pass | `runs/031`, `signoff` | met |
+| timing after routing | no negative slack in any mode at SS, TT, FF | setup +2.6 ps at SS in func and capture (TNS 0 in every mode and corner), +6.32 ns in shift (`scan_en` to an SE pin); hold +4.6 ps (FF), +15.5 ps (TT), +24.6 ps (SS); port skew on `clk` 39.8 ps at SS against 42.1 | `runs/031`, `signoff` | met, 2.6 ps of setup, 4.6 ps of hold and 2.3 ps of port skew to spare |
+| electrical | Liberty's and the SDC's slew and load limits | slew 0.301 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 37.5 ps against 60 | `runs/031`, `signoff` | met, 18.9 ps and 22.5 ps to spare |
+| power and IR | static drop within 2.4% at the workload's power | 123.1 mW (TT, workload; macros at Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.07% VSS (14.5 mV) | `runs/031`, `signoff` | met, 0.33 points to spare |
 | IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.21 mV (2.17%), VSS 16.30 mV (2.33%) at 154.92 mW; estimate alone: 9.78 and 11.54 mV at 88.83 mW, at clock tree buffers; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/029`, `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
-| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.51 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/029`, `make views-check` | met |
-| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/029`, `make netlist-bist` | met |
-| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/029`, `signoff` | met |
+| hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.51 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/031`, `make views-check` | met |
+| memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/031`, `make netlist-bist` | met |
+| RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/031`, `signoff` | met |
+
+## Release 1.4
+
+Release 1.4 mends one defect of release 1.3 at the ports and reads `ID`
+0xC0CE0104. It is a functional ECO on release 1.3's routed database, not a
+new implementation.
+
+- **Trailer sent while a register reset acts.** Release 1.3 gave
+  `sent_seen`, the register of a sent trailer in block control, the
+  register reset, so that a trailer on the second edge of a core reset
+  reaches `BLOCK_COUNT`. The same register takes its block out of
+  `in_flight`, which is core state. A trailer taken from the second
+  `axi_clk` edge that samples `axi_rst_n` low up to the edge before the
+  second that samples it high never left flight: `STATUS.BUSY` stayed 1,
+  `BUSY_CYCLES` counted every cycle, and every BIST command was refused,
+  until a core reset. `sent_seen` now takes no reset of its own. It
+  follows `block_sent`, which the core reset clears, so a trailer on the
+  second edge of a core reset is still counted.
+- **The other signals that release 1.3 moved** onto the register reset or
+  off the core reset were read in the RTL for loads in core state. The
+  refusal pulse and `bist_fail` reach only `STATUS`, through `event_seen`
+  and `fail_seen`. The end pulse and `ring_error_pulse` take no reset, so
+  no register reset holds them. `quiet_count` and `idle_q` keep the core
+  reset. Only `sent_seen` fed core state.
+- **`ID`** reads 0xC0CE0104. Bits 0 to 2 of the release field moved to
+  the other cell of their tie pairs, in metal and vias.
+
+The `reg_reset` run of the bench ends with a step that holds a block at
+its trailer, gives a register reset of the minimum length, and has the
+trailer taken on the fourth `axi_clk` edge of the reset (A4). 50 cycles after
+the release it reads `STATUS.BUSY`, reads `BUSY_CYCLES` twice 200 cycles
+apart, and starts a BIST, which must run. On release 1.3's RTL (6c8e987)
+the step fails with three messages of its own (`runs/031`), and on
+release 1.4's all twelve runs pass.
+
+- **Commit**: c343fbe. Its RTL, bench, constraints, flow scripts,
+  committed views and sign-off configuration are the release. Later
+  commits change only this README, `doc/` and `runs/`.
+- **Signed off**: run 031 (`runs/031`). In the main checkout at c343fbe,
+  on the build folder of run 030 with release 1.3's stages, the 1.4
+  synthesis, ECO, GDS and views built beforehand from the same commits'
+  scripts, `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7` with `signoff
+  run --release` found every stage up to date by content and ended
+  `SIGNOFF PASS concealer: 31 passed; not applicable: antenna,
+  levels, faults`, the lock, the frozen check and the record (19 of 19
+  figures within 2%) among the passes, with every own check passing
+  (05:23 to 06:37, 1 h 14 min, beside `make views-check` and `make
+  test-xcheck`).
+- **Hand-off checks** on the same database: `make views-check` passed (the
+  abstract's 509 pins and 24 bump pads; 1,618 arcs at each of SS, TT and
+  FF, largest differences 1.51, 1.18 and 1.02 ps, clock-to-output; the
+  three modes' constraints on the hand-off netlist; 24 min beside the
+  sign-off), and `make test-xcheck` passed (0 of 1,774 clock gates unknown
+  in shift and capture, 52 min beside the sign-off). `make ir-peak` ran beside the
+  sign-off's end and had not finished when this README was written; the
+  table's hand-off IR row is run 029's.
+- **Building**: `make flow-gds` builds release 1.3 in `build/flow/` from
+  the RTL of 6c8e987, which the flow takes from the repository's history
+  by `git archive` (a shallow clone stops there), `make eco-gds eco-views`
+  builds release 1.4 in `build/flow/1.4/` on top of it, and `make signoff`
+  does both and judges release 1.4 (`flow/README.rst`, Release 1.4 ECO).
+  Release 1.2's ECO scripts stay in the tree and run at 3253070 (Release
+  1.2, Building).
+- **The ECO**, from the frozen check against release 1.3's final
+  database: 1 cell added (the INVx1), 1 removed (the NOR2), 0 resized, 0
+  moved, 8 nets rerouted (the 6 whose wires the ECO took out and 2 that
+  the detailed route moved). The register keeps its name,
+  `control.sent_seen$_SDFF_PP0_`, and its scan connections.
+- **Before and after** (run 029, release 1.3, against run 031, both from
+  `signoff`):
+
+  | figure | run 029 (1.3) | run 031 (1.4) |
+  |---|---|---|
+  | setup, func, SS / TT / FF | +2.6 / +104.3 / +146.6 ps | +2.6 / +104.3 / +146.6 ps |
+  | hold, every mode, SS / TT / FF | +24.6 / +15.5 / +4.6 ps | +24.6 / +15.5 / +4.6 ps |
+  | `sent_seen` D, setup SS / hold FF (flow's view, the ECO's log before and after) | +298.7 / +64.5 ps | +588.4 / +58.9 ps |
+  | port skew on `clk`, SS | 39.8 ps (limit 42.1) | 39.8 ps |
+  | clock insertion max, skew, SS (own checks) | `clk` 338.6, 74.9 ps; `axi_clk` 344.7, 48.0 ps | `clk` 338.6, 74.9 ps; `axi_clk` 344.5, 48.0 ps |
+  | worst data slew, SS | 0.301 ns | 0.301 ns |
+  | power (TT, workload); drop VDD / VSS | 123.1 mW; 1.93% / 2.07% | 123.1 mW; 1.93% / 2.07% |
+  | standard cells; utilization; SLVT | 146,267; 57.5%; 19.1% | 146,267; 57.5%; 19.1% |
+
+- **Views**: the abstract and the three mode constraints equal release
+  1.3's. In the models the clock-to-output arcs of `s_axi_rvalid` and of
+  `s_axi_rdata` bits 0, 1, 2, 4, 6, 11 and 13 are 6.2 to 8.3 ps shorter at
+  SS (4.3 to 6.0 at FF), since the register reset's buffered net, which
+  gates those outputs, lost the NOR2 and was routed again. Every other
+  entry moved by 0.45 ps at most.
+- **Open** in 1.4, none of which fails a limit:
+  - the bench step takes the trailer on one edge of the register reset,
+    A2+4; the other edges from A2 to the one before B2 were not run, and
+    `BLOCK_COUNT` after such a trailer is not read;
+  - the ECO keeps the register's release 1.3 name, whose `$_SDFF_PP0_`
+    no longer tells its kind (the 1.4 synthesis names it `$_DFF_P_`);
+  - the block owner's requirements (Verification and sign-off) ask for an
+    ECO's RTL and test changes as a patch in `eco/` that make applies to
+    a copy, with a sign-off configuration of its own. As for release 1.2,
+    `rtl/` and `tb/` hold release 1.4, release 1.3 is built from the
+    repository's history, and `signoff/concealer.toml` judges release 1.4
+    with a `[frozen]` table;
+  - no `make signoff` of release 1.4 from an empty build folder has run:
+    on this machine the flow of release 1.3 alone took 5 h 29 min (run
+    030), and the ECO 70 min;
+  - release 1.3's open items below stand, but for the sign-off with the
+    release bars, which this run gave.
 
 ## Release 1.3
 
 Release 1.3 mends five defects at the ports, all in the control of the
 memory BIST and of the core reset, and reads `ID` 0xC0CE0103. It is a new
-implementation of its RTL through the whole flow, not an ECO.
+implementation of its RTL through the whole flow, not an ECO. Its mend of
+the trailer on the second edge of a core reset brought the defect that
+release 1.4 mends: a trailer sent while a register reset acts leaves the
+core busy and every BIST command refused, until a core reset.
 
 - **BIST start meeting a stream beat.** A command is decided on the `clk`
   edge after it reaches the core, with every stream ready low in the cycle
@@ -117,9 +227,11 @@ no test.
   constraints on the hand-off netlist; 12 min), and `make ir-peak` passed
   (VDD 15.21 mV, VSS 16.30 mV against 21 mV at 154.92 mW, 41 min).
   `signoff run --release` was not run on release 1.3.
-- **Building**: `make flow-gds flow-views` builds release 1.3 in
-  `build/flow/` from the checked-out RTL, and `make signoff` builds it and
-  judges it. No ECO script is part of the build (Release 1.2, Building).
+- **Building**: at 6c8e987, `make flow-gds flow-views` builds release
+  1.3 in `build/flow/` from the checked-out RTL, and `make signoff` builds
+  it and judges it. From release 1.4 on, `make flow-gds` builds the same
+  layout from 6c8e987's RTL as the repository's history holds it
+  (Release 1.4, Building).
   This is the first full implementation of the `ID` register, whose tie
   pairs the flow now keeps: the scan stage no longer removes the spare
   cell of each pair and gives the pairs the RVT tie masters, which
@@ -405,24 +517,26 @@ The project needs these tools on the machine, and installs none of them:
 | `make ci` | the CI test: model tests, vectors against their generator, `signoff --only lock,design,bench`, mutants, coverage; beside them the flow through a quick placement (no timing or routability driving, no repair) in `build/flow_ci`, its floorplan and scan checks, the IR feed points against the grid, and `signoff --early` on that placed database |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make vectors` | writes `tests/cases/` from `model/gen_cases.py` |
-| `make flow-place` | the checked-out RTL through synthesis, scan swap, floorplan, power grid and placement |
+| `make flow-place` | release 1.3's RTL (6c8e987, from the repository's history; `FLOW_RTL=worktree` takes the checked-out RTL) through synthesis, scan swap, floorplan, power grid and placement |
 | `make flow-cts`, `flow-groute`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock tree, global and detailed routing, the extraction and ECO on the routed database, the final database and the GDS |
-| `make flow-views` | the hand-off views: GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (about 6 min 30 s at eight threads on run 029's database); `make views-check` holds the abstract and the models to the database, and `make views-commit` copies the small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
+| `make eco-synth`, `eco-final`, `eco-gds`, `eco-views` | release 1.4 in `build/flow/1.4/`: the synthesis of the checked-out RTL, the functional ECO on release 1.3's final database, its GDS and its views |
+| `make flow-views` | release 1.3's hand-off views in `build/flow/views/` (`make eco-views` writes release 1.4's): GDS, abstract LEF, netlist, the top SDC of each mode, and Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its own (about 6 min 30 s at eight threads on run 029's database); `make views-check` holds release 1.4's abstract and models to its database, and `make views-commit` copies its small views into `views/`, which `signoff` holds to the build (`[[rebuilt]]`) |
 | `make own-checks` | our own checks on the routed database: floorplan and scan rules (every clock gate's SE from `scan_en` among them), utilization and SLVT share, insertion and skew at every corner, scan shift, the four-state reset simulation, BIST and the clock gates in capture (`make capture-gate`) on the netlist |
 | `make routed-image` | `runs/routed.png` from the final database |
 | `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 029's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min 24 s) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
 | `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (38 min on run 029's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,774 gates unknown) |
-| `make signoff` | the flow from a clean checkout to the final database, the GDS and the views, then `signoff run` in full beside `make -k own-checks`; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it; run 030, on a slower machine of the same kind: the flow 5 h 29 min) |
+| `make signoff` | the flow from a clean checkout to release 1.3's final database, release 1.4's synthesis, ECO, GDS and views, then `signoff run` in full beside `make -k own-checks` on release 1.4; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it; run 030, on a slower machine of the same kind: the flow 5 h 29 min; run 031 on that machine: the ECO 70 min, the GDS and views 15 min, the sign-off part 1 h 14 min) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
-the quick placement and its checks, on the checked-out RTL) run side by
-side. A clean-clone run of `.ci/run` with an empty HOME on seven cores, beside
-run 030's synthesis and placement, took 43 min 7 s at f541a02 (22 min 34 s
-at 7da12bc beside run 029's detailed route, on a faster machine); the
-later commits change only `runs/` and this README, which CI does not
-read.
+the quick placement and its checks, on the checked-out RTL with
+`FLOW_RTL=worktree`) run side by side. A clean-clone run of `.ci/run` with
+an empty HOME on seven cores, beside run 031's ECO, took 45 min 16 s at
+dcbe686. The later commits change the ECO script and the views, which
+the CI does not read, the `[frozen]` table of the sign-off configuration,
+which every `signoff` run in the CI reads (run 031's sign-off at c343fbe
+passed its function checks with it), this README, `doc/` and `runs/`.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
