@@ -179,9 +179,10 @@ at two threads): 509 pins and 24 bump pads in the abstract, 1,618 arcs at
 each of SS, TT and FF within 1% or 0.5 ps (largest 1.51, 1.18 and
 1.02 ps, clock-to-output), and the three modes' constraints on the
 hand-off netlist. ``make test-xcheck`` passed (52 min): 0 of 1,774 clock
-gates unknown in shift and in two capture pulses. ``make ir-peak`` was started
-at 06:18 and had not finished when this record was written; the
-hand-off IR figures stay run 029's.
+gates unknown in shift and in two capture pulses. ``make ir-peak`` passed (06:18
+to 07:31, most of it the Verilator build): 15.21 mV on VDD and 16.30 mV
+on VSS at 154.92 mW, at the blend accumulators, as in release 1.3. The
+estimate-alone basis was not run.
 
 The views
 ---------

@@ -58,7 +58,7 @@ otherwise.
 | timing after routing | no negative slack in any mode at SS, TT, FF | setup +2.6 ps at SS in func and capture (TNS 0 in every mode and corner), +6.32 ns in shift (`scan_en` to an SE pin); hold +4.6 ps (FF), +15.5 ps (TT), +24.6 ps (SS); port skew on `clk` 39.8 ps at SS against 42.1 | `runs/031`, `signoff` | met, 2.6 ps of setup, 4.6 ps of hold and 2.3 ps of port skew to spare |
 | electrical | Liberty's and the SDC's slew and load limits | slew 0.301 ns at most (SS) against 0.32 ns, 0 pins over; clock slew at TT 37.5 ps against 60 | `runs/031`, `signoff` | met, 18.9 ps and 22.5 ps to spare |
 | power and IR | static drop within 2.4% at the workload's power | 123.1 mW (TT, workload; macros at Liberty plus estimate); drop 1.93% VDD (13.5 mV), 2.07% VSS (14.5 mV) | `runs/031`, `signoff` | met, 0.33 points to spare |
-| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.21 mV (2.17%), VSS 16.30 mV (2.33%) at 154.92 mW; estimate alone: 9.78 and 11.54 mV at 88.83 mW, at clock tree buffers; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/029`, `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
+| IR drop at 1.25 times peak power (hand-off) | within 3% of 0.7 V (21 mV) on each rail | macros at Liberty plus estimate, as in sign-off: VDD 15.21 mV (2.17%), VSS 16.30 mV (2.33%) at 154.92 mW; estimate alone: 9.78 and 11.54 mV at 88.83 mW, at clock tree buffers; maps in `runs/ir_peak_liberty_*.png` and `runs/ir_peak_estimate_*.png`. The SoC budgets 16.9 and 18.3 mV (sign-off's grid resistance, `doc/integration.rst`, Power) | `runs/031` (macros at Liberty plus estimate), `runs/029` (estimate alone), `make ir-peak` | met, 4.7 mV to spare (2.7 mV on the budget) |
 | hand-off views | abstract, timing models and mode constraints fit for the SoC top | abstract: 509 pins on their edges and layers, 24 bump pads; models at SS, TT, FF against the database's timing: 1,618 arcs at each corner within 1% or 0.5 ps (largest difference 1.51 ps, a clock-to-output arc at SS); each mode's constraints read on the hand-off netlist with no message and no unconstrained port or endpoint | `runs/031`, `make views-check` | met |
 | memory BIST on the final netlist | passes, and flags a planted fault | both pass on the routed netlist | `runs/031`, `make netlist-bist` | met |
 | RTL against the final netlist | `signoff` rtl check passes | pass on the final netlist: 6 of 6 items | `runs/031`, `signoff` | met |
@@ -115,9 +115,9 @@ release 1.4's all twelve runs pass.
   FF, largest differences 1.51, 1.18 and 1.02 ps, clock-to-output; the
   three modes' constraints on the hand-off netlist; 24 min beside the
   sign-off), and `make test-xcheck` passed (0 of 1,774 clock gates unknown
-  in shift and capture, 52 min beside the sign-off). `make ir-peak` ran beside the
-  sign-off's end and had not finished when this README was written; the
-  table's hand-off IR row is run 029's.
+  in shift and capture, 52 min beside the sign-off). `make ir-peak` passed (VDD 15.21 mV,
+  VSS 16.30 mV against 21 mV at 154.92 mW, as in release 1.3; 1 h 13 min,
+  most of it the Verilator build, beside the sign-off's end).
 - **Building**: `make flow-gds` builds release 1.3 in `build/flow/` from
   the RTL of 6c8e987, which the flow takes from the repository's history
   by `git archive` (a shallow clone stops there), `make eco-gds eco-views`
@@ -532,11 +532,10 @@ CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL with
 `FLOW_RTL=worktree`) run side by side. A clean-clone run of `.ci/run` with
-an empty HOME on seven cores, beside run 031's ECO, took 45 min 16 s at
-dcbe686. The later commits change the ECO script and the views, which
-the CI does not read, the `[frozen]` table of the sign-off configuration,
-which every `signoff` run in the CI reads (run 031's sign-off at c343fbe
-passed its function checks with it), this README, `doc/` and `runs/`.
+an empty HOME on seven cores took 47 min 17 s at 7bd874f, beside the end
+of run 031's `make ir-peak` (45 min 16 s at dcbe686, beside run 031's
+ECO). The later commits change only this README and `runs/`, which CI
+does not read.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
