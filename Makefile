@@ -61,10 +61,11 @@ routed-image: $(FINAL_DB)
 	convert $(ECO_BUILD)/routed_full.png -resize 700x700 -colors 64 runs/routed.png
 
 # SIGN-OFF
-# Once the GDS and the hand-off views are built, the own checks (FLOW_THREADS
-# threads) and `signoff run` (SIGNOFF_THREADS threads) go side by side. Both
-# run to the end, and either failing fails the target.
-signoff: eco-gds eco-views
+# Sign-off reads release 1.4's synthesis, final database, GDS and views, so
+# all four are built first. Then the own checks (FLOW_THREADS threads) and
+# `signoff run` (SIGNOFF_THREADS threads) go side by side. Both run to the
+# end, and either failing fails the target.
+signoff: eco-synth eco-gds eco-views
 	$(MAKE) -k -j 2 --output-sync=target signoff-own signoff-tool
 
 .PHONY: signoff-own signoff-tool
