@@ -20,7 +20,9 @@ release 1.3's layout, in which one gate and three tie connections
 changed. Its sign-off gave release 1.3's slack, slew, power and drop, and
 its own checks the same clock insertion within 0.3 ps (``axi_clk`` at SS
 344.5 ps against 344.7), so the figures below are run 029's unless a
-section names run 031. Run 029 built release 1.3 through the whole flow
+section names run 031. Run 032 built release 1.4 again by one ``make
+signoff`` from an empty build folder, and its sign-off and own checks
+gave run 031's figures. Run 029 built release 1.3 through the whole flow
 from its RTL. Its sign-off ended SIGNOFF PASS, with a worst setup slack
 of +2.6 ps at SS and a worst hold slack of +4.6 ps at FF, and every own
 check passed. Its abstract equals release 1.2's byte for byte, and its

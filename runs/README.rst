@@ -270,6 +270,14 @@ Liberty are estimates. The DRC column counts the router's own markers.
      - 0
      - 0 (router); deck, LVS and routing check pass
      - 1 cell added, 1 removed, 0 moved; 57.5% (own check)
+   * - :doc:`032-release-1.4-clean-build`
+     - release 1.4 by one ``make signoff`` from an empty build folder (release 1.3's flow, the 1.4 synthesis and ECO, views, sign-off); figures equal to run 031's
+     - +2.6 (SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router); deck, LVS and routing check pass
+     - 1 cell added, 1 removed, 0 moved; 57.5% (own check)
 
 Run 001 also synthesized LANES = 7 (135,071 cells, 24,400 um2 with
 macros). The placed layout of run 012, with the supply straps left out (the routed

@@ -16,7 +16,10 @@ The design is **signed off** as release 1.4 (below): run 031 (`runs/031`)
 applied its functional ECO, the mend of a trailer sent while a register
 reset acts, to release 1.3's routed database, and `make signoff` with
 `signoff run --release` ended `SIGNOFF PASS` with every own check
-passing. The target table below is release 1.4's. Release 1.3 (run 029,
+passing. Run 032 (`runs/032`) built release 1.4 again by one `make
+signoff` from an empty build folder at 3415db3 and ended `SIGNOFF PASS`
+with every own check passing and every figure equal to run 031's. The
+target table below is release 1.4's. Release 1.3 (run 029,
 commit 6c8e987) is a full implementation of its RTL, built again in run
 030 with every stage figure equal, and it is release 1.4's base.
 Releases 1.2 (run 028, commit bb36ce9, an ECO on release 1.1's layout),
@@ -29,7 +32,8 @@ Figures name the run that made them (records in `runs/`) and the commit of
 the RTL that run used. Run 029 is release 1.3's build, a full
 implementation of the RTL of b85e202 (unchanged up to 6c8e987), and run
 031 is release 1.4, the ECO on that layout at c343fbe, whose sign-off and
-own checks gave the routed figures below. Placement and tree figures are
+own checks gave the routed figures below; run 032 gave the same figures
+from an empty build folder at 3415db3. Placement and tree figures are
 at the slow corner from placement parasitics unless the run says
 otherwise.
 
@@ -97,9 +101,11 @@ apart, and starts a BIST, which must run. On release 1.3's RTL (6c8e987)
 the step fails with three messages of its own (`runs/031`), and on
 release 1.4's all twelve runs pass.
 
-- **Commit**: c343fbe. Its RTL, bench, constraints, flow scripts,
-  committed views and sign-off configuration are the release. Later
-  commits change only this README, `doc/` and `runs/`.
+- **Commit**: 3415db3. Its RTL, bench, constraints, flow scripts,
+  committed views and sign-off configuration are the release; they equal
+  c343fbe's but for the `signoff` target in `Makefile`, which at 3415db3
+  also builds release 1.4's synthesis before the sign-off. Later commits change only
+  this README, `doc/` and `runs/`.
 - **Signed off**: run 031 (`runs/031`). In the main checkout at c343fbe,
   on the build folder of run 030 with release 1.3's stages, the 1.4
   synthesis, ECO, GDS and views built beforehand from the same commits'
@@ -110,6 +116,16 @@ release 1.4's all twelve runs pass.
   figures within 2%) among the passes, with every own check passing
   (05:23 to 06:37, 1 h 14 min, beside `make views-check` and `make
   test-xcheck`).
+- **From an empty build folder**: run 032 (`runs/032`). In the main
+  checkout at 3415db3, with `build/` empty, `make -j 2 signoff
+  FLOW_THREADS=8 SIGNOFF_THREADS=7` with `signoff run --release` built
+  release 1.3 through the whole flow, release 1.4's synthesis, ECO, GDS
+  and views, and ended `SIGNOFF PASS concealer: 31 passed; not
+  applicable: antenna, levels, faults` with every own check passing, in
+  4 h 28 min. Every sign-off and own-check figure equals run 031's, and
+  the built abstract and models equal `views/` byte for byte. `make
+  views-check`, `make test-xcheck` and `make ir-peak` were not run on
+  that build.
 - **Hand-off checks** on the same database: `make views-check` passed (the
   abstract's 509 pins and 24 bump pads; 1,618 arcs at each of SS, TT and
   FF, largest differences 1.51, 1.18 and 1.02 ps, clock-to-output; the
@@ -162,11 +178,11 @@ release 1.4's all twelve runs pass.
     `rtl/` and `tb/` hold release 1.4, release 1.3 is built from the
     repository's history, and `signoff/concealer.toml` judges release 1.4
     with a `[frozen]` table;
-  - no `make signoff` of release 1.4 from an empty build folder has run:
-    on this machine the flow of release 1.3 alone took 5 h 29 min (run
-    030), and the ECO 70 min;
+  - run 032 ran `make signoff` with `-j 2`, so that the two syntheses
+    went side by side; `make signoff` without `-j` from an empty build
+    folder, which builds the same targets one after another, was not run;
   - release 1.3's open items below stand, but for the sign-off with the
-    release bars, which this run gave.
+    release bars, which run 031 gave.
 
 ## Release 1.3
 
@@ -526,16 +542,16 @@ The project needs these tools on the machine, and installs none of them:
 | `make ir-peak` | the hand-off IR estimate at 1.25 times peak power: a netlist run of the workload for activity, each macro at its Liberty power plus the estimate as in sign-off (`IR_MACRO_LIBERTY=0`: the estimate alone), drop maps in the build folder (41 min on run 029's database beside `make signoff`, most of it the Verilator build; `IR_SPEF` and `IR_ACTIVITY` reuse an earlier run's parasitics and activity, 5 min 24 s) |
 | `make views-check` | the abstract in an empty top die against the ports, sides, layers and bump pads, each corner's model against the database's own timing, and each mode's constraints read on the hand-off netlist (no reader message, no unconstrained port or endpoint) |
 | `make test-xcheck` | four-state test modes on the routed netlist in Icarus: no clock gate output unknown while the chains shift from an unknown state, nor in two capture pulses with the macros never written (38 min on run 029's database beside `make signoff`, outside `make own-checks` for its length; pass there, 0 of 1,774 gates unknown) |
-| `make signoff` | the flow from a clean checkout to release 1.3's final database, release 1.4's synthesis, ECO, GDS and views, then `signoff run` in full beside `make -k own-checks` on release 1.4; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it; run 030, on a slower machine of the same kind: the flow 5 h 29 min; run 031 on that machine: the ECO 70 min, the GDS and views 15 min, the sign-off part 1 h 14 min) |
+| `make signoff` | the flow from a clean checkout to release 1.3's final database, release 1.4's synthesis, ECO, GDS and views, then `signoff run` in full beside `make -k own-checks` on release 1.4; `make ir-peak`, `make test-xcheck` and `make views-check` are not part of it (run 029: the flow 3 h 10 min at eight threads, the sign-off part 36 to 40 min at seven sign-off threads; 31.6 GB at most for one flow tool, 35.7 GB for the sign-off part with `make test-xcheck` beside it; run 030, on a slower machine of the same kind: the flow 5 h 29 min; run 031 on that machine: the ECO 70 min, the GDS and views 15 min, the sign-off part 1 h 14 min; run 032, from an empty build folder with `make -j 2`: 4 h 28 min in all, of which the flow 3 h 15 min, the 1.4 ECO 25 min, the GDS and views 4 min and the sign-off part 44 min) |
 
 CI runs `.ci/run`, which calls `make ci`: the function branch (model,
 vectors, bench, mutants, coverage) and the flow branch (synthesis, then
 the quick placement and its checks, on the checked-out RTL with
 `FLOW_RTL=worktree`) run side by side. A clean-clone run of `.ci/run` with
-an empty HOME on seven cores took 47 min 17 s at 7bd874f, beside the end
-of run 031's `make ir-peak` (45 min 16 s at dcbe686, beside run 031's
-ECO). The later commits change only this README and `runs/`, which CI
-does not read.
+an empty HOME on seven cores took 24 min 9 s at 3415db3, beside run
+032's synthesis and placement (47 min 17 s at 7bd874f, beside the end of
+run 031's `make ir-peak`). The later commits change only this README,
+`doc/` and `runs/`, which CI does not read.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
