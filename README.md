@@ -104,8 +104,8 @@ release 1.4's all twelve runs pass.
 - **Commit**: 3415db3. Its RTL, bench, constraints, flow scripts,
   committed views and sign-off configuration are the release; they equal
   c343fbe's but for the `signoff` target in `Makefile`, which at 3415db3
-  also builds release 1.4's synthesis before the sign-off. Later commits change only
-  this README, `doc/` and `runs/`.
+  also builds release 1.4's synthesis before the sign-off. Later commits
+  change only this README, `doc/`, `flow/README.rst` and `runs/`.
 - **Signed off**: run 031 (`runs/031`). In the main checkout at c343fbe,
   on the build folder of run 030 with release 1.3's stages, the 1.4
   synthesis, ECO, GDS and views built beforehand from the same commits'
@@ -551,7 +551,7 @@ the quick placement and its checks, on the checked-out RTL with
 an empty HOME on seven cores took 24 min 9 s at 3415db3, beside run
 032's synthesis and placement (47 min 17 s at 7bd874f, beside the end of
 run 031's `make ir-peak`). The later commits change only this README,
-`doc/` and `runs/`, which CI does not read.
+`doc/`, `flow/README.rst` and `runs/`, which CI does not read.
 
 Build results go to `build/`. A stage reruns when the content of its inputs changes, since a fresh checkout
 gives every file a new date.
